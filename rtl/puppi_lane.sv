@@ -492,7 +492,10 @@ module puppi_lane (
     recip_entry_valid <= log_entry_valid;
     recip_pass        <= log_pass;
     recip_value       <= recip_next;
-    recip_shift       <= shift_next;
+    recip_shift[0]    <= shift_next[0];
+    recip_shift[1]    <= shift_next[1];
+    recip_shift[2]    <= shift_next[2];
+    recip_shift[3]    <= shift_next[3];
     recip_ptsq        <= log_ptsq;
   end
 
@@ -503,7 +506,10 @@ module puppi_lane (
     half_pass        <= recip_pass;
     half_high        <= recip_ptsq * recip_value[7:4];
     half_low         <= recip_ptsq * recip_value[3:0];
-    half_shift       <= recip_shift;
+    half_shift[0]    <= recip_shift[0];
+    half_shift[1]    <= recip_shift[1];
+    half_shift[2]    <= recip_shift[2];
+    half_shift[3]    <= recip_shift[3];
   end
 
   // Sum banks, read two edges before the adder
@@ -535,7 +541,10 @@ module puppi_lane (
     prod_entry_valid <= half_entry_valid;
     prod_pass        <= half_pass;
     prod_value       <= {half_high, 4'b0000} + {4'b0000, half_low};
-    prod_shift       <= half_shift;
+    prod_shift[0]    <= half_shift[0];
+    prod_shift[1]    <= half_shift[1];
+    prod_shift[2]    <= half_shift[2];
+    prod_shift[3]    <= half_shift[3];
   end
 
   // Edge 13: terms, registered bank data and forward hits

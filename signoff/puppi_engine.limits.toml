@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_32x46 = 0.9
 macro_mw.fakeram7_128x64 = 1.6
+
+# Outline at RTL freeze: 194.184 x 122.040 um die from 62% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 23700

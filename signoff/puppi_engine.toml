@@ -49,8 +49,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "the engine's configuration registers are at most 17 bits wide, and the 32-bit bus is shared with the top's own registers"
-
-# Shift fields of the lane arithmetic
-[[retimed]]
-registers = ["u_lane*.half_shift*", "u_lane*.prod_shift*", "u_lane*.recip_shift*"]
-reason = "the register comparison pairs 54 bits of these packed two-dimensional shift fields under other names than synthesis gives them; eqcheck proves the routed netlist equal to the RTL, and the equiv check proves it equal to the synthesized netlist"

@@ -95,3 +95,8 @@ max = 648
 [[goal]]
 figure = "bench_latency_cycles"
 max = 720
+
+# Outline at RTL freeze: 441.450 x 404.460 um die around the 2x3 engine array
+[[goal]]
+figure = "die_area_um2"
+max = 178550

@@ -5,12 +5,12 @@ set extra_lefs {}
 set extra_libs {SS {} TT {} FF {}}
 
 # Floorplan
-# The core follows the synthesized area until the RTL is frozen. Then
-# core_size holds its width and height in um, so that later builds and
-# the ECO keep the outline.
+# The core was sized from the first synthesis at 62% utilization and
+# 1.6:1. Since RTL freeze core_size holds it at the freeze outline of
+# 194.184 x 122.040 um, so that later builds and the ECO keep it.
 set utilization 0.62
 set aspect 1.6
-set core_size {}
+set core_size {192.024 119.880}
 set core_margin 1.08
 set store_channel 18.0
 set bank_gap 4.0
