@@ -197,3 +197,25 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        entries and keeps ready high only while six are free.
      - ``backpressure``: output links held not ready for long stretches, no
        word lost or repeated; ``capacity``: halo copies at an early stop
+   * - DR-20
+     - Every edge synchronizer took ``rst_n`` from the south edge, so the
+       release of the east one was timed from the port across the die. With
+       the vias extracted at their resistance, recovery into
+       ``u_east_reset_sync`` missed by 86.3 ps at SS (run T23).
+     - high
+     - The core synchronizer is fenced beside ``rst_n`` and clears the edge
+       synchronizers, which stay beside their ports. Assertion stays
+       asynchronous at every port, and the ports are released two edges after
+       the core.
+     - sign-off recovery at SS (run T24 onward); ``core_reset`` and
+       ``reset_x`` bench runs
+   * - DR-21
+     - Scan stitching put the top's own segment of each chain ahead of the
+       engines, so it rewired the engines' ``scan_in`` pins, which the RTL
+       drives from the ports. The register comparison with the RTL then saw 8
+       engine inputs that the RTL does not have.
+     - medium
+     - The top's segment k follows engine 5, so stitching rewires only the net
+       into ``scan_out[k]``.
+     - ``make check-scan-top`` (chain order and shift), sign-off equiv and rtl
+       at the top

@@ -531,17 +531,19 @@ Resets
        so at the chip level it always follows the core reset.
 
 ``rst_n`` and ``csr_rst_n`` are asserted asynchronously and may be asserted
-and released in any order. Each is released through a two-flop synchronizer,
-so its ports stay in reset for two more rising edges of its own clock after
-you release it.
+and released in any order. ``csr_rst_n`` is released through a two-flop
+synchronizer, so the register port stays in reset for two more rising edges of
+``csr_clk`` after you release it. ``rst_n`` is released through a two-flop
+synchronizer beside its port and then through one at each edge of the die, so
+the stream ports stay in reset for four more rising edges of ``clk``.
 
 Core reset
 ~~~~~~~~~~
 
 ``rgnK_ready``, ``vtx_ready`` and ``outK_valid`` are forced low as soon as
 ``rst_n`` falls, so no word moves at the first edge of the reset or at any
-edge while it lasts. They stay low for at least the first two edges at which
-``rst_n`` is sampled high. A word that you offer in that time simply waits.
+edge while it lasts. They stay low for at least the first four edges at which ``rst_n``
+is sampled high. A word that you offer in that time simply waits.
 
 A word that an output link was offering is withdrawn at the assertion, and the
 event that it belonged to ends without a trailer. The next word on that link

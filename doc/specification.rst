@@ -394,7 +394,7 @@ qualified data. ``csr_ack`` and ``csr_rdata`` come from ``csr_clk`` flops.
 
 ``rst_n`` resets the ``clk`` domain and ``csr_rst_n`` the ``csr_clk`` domain.
 Each is asserted asynchronously and released through a two-flop synchronizer
-of its own domain. Every other flop has a synchronous reset or none. The top
+of its own domain (see Clock tree for the edge synchronizers of ``rst_n``). Every other flop has a synchronous reset or none. The top
 passes its synchronized core reset to each engine through two pipeline flops.
 
 .. list-table:: Resets
@@ -424,16 +424,18 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_en`` is 1, both
 clocks run at 100 MHz, and every clock gate is open through its test enable.
 Clock gates are ``ICGx*`` cells behind the wrapper ``puppi_clock_gate``, with
 the test enable on ``scan_en``. Each engine has eight chains on
-``scan_in[7:0]`` and ``scan_out[7:0]``. The top has nine: chain k (0 to 7) is
-the top's own segment k followed by chain k of engines 0 to 5, and chain 8
-holds the ``csr_clk`` flops. No chain mixes clocks.
+``scan_in[7:0]`` and ``scan_out[7:0]``. The top has nine: chain k (0 to 7) runs from
+``scan_in[k]`` through chain k of engines 0 to 5 and then through the top's
+own segment k to ``scan_out[k]``, and chain 8 holds the ``csr_clk`` flops.
+The RTL already threads the engines, so stitching after placement rewires
+only the nets into the scan outputs. No chain mixes clocks.
 
 Floorplan
 ---------
 
 Data flows west to east at both levels.
 
-The engine is 194.0 µm wide and 122.0 µm high (1.59:1). Its core was sized
+The engine is 194.184 µm wide and 122.040 µm high (1.59:1), as fixed at RTL freeze. Its core was sized
 for 62% utilization from the first synthesis (13,552 µm² of cells and
 macros, 3,174 µm² of them the 26 macros) at a width of 1.6 times the height,
 and ends near 75% after the clock tree, hold repair and routing. The two
@@ -496,7 +498,13 @@ slack and twice their hold slack are balanced.
 
 Each regionizer link gates its ``rgnK_ready`` with a reset synchronizer
 of its own, placed beside the link's ports, because one synchronizer for
-all six would drive a net along the whole west edge.
+all six would drive a net along the whole west edge. The vertex port and the
+output links have one each as well. These edge synchronizers are cleared
+from the output of the core synchronizer, which is fenced beside ``rst_n``
+on the south edge. The only recovery path timed from the port is then a few
+µm long, and each edge synchronizer's release is timed from a flop with a
+whole cycle. Assertion reaches every port without a clock edge, and the
+ports are released two edges after the core.
 
 Sizes and margins
 -----------------
@@ -507,6 +515,14 @@ Sizes and margins
    * - item
      - figure
      - derivation
+   * - size
+     - about 290,000 cells and 156 macros placed (planned 44,000 cells an
+       engine and 28,000 at the top); 68,995 an engine and 32,340 at the top
+       measured, 446,310 in all
+     - eight lanes an engine are kept, because the throughput target needs
+       them and the 156 macros follow them. The excess over the plan is
+       registers outside the lanes (10,159 of the engine's 21,729 flops in
+       the netlist of run E10).
    * - engine port budget
      - 382 ps outside
      - the top keeps 55% of the 694.4 ps period on each side of an engine

@@ -171,23 +171,25 @@ module puppi_top (
 
   // Give each edge its own synchronizer for the handshake gates, so that the asynchronous assertion has a short path to the ports
   // The west edge has one for each link, because its six ready outputs span the whole edge.
+  // These are cleared from the core synchronizer beside the reset port and not from rst_n itself, so their release is timed
+  // from a flop with a full cycle, and no recovery path from the port crosses the die.
   for (genvar k = 0; k < 6; k++) begin : g_west
     puppi_reset_sync u_reset_sync (
       .clk       (clk),
-      .rst_in_n  (rst_n),
+      .rst_in_n  (core_rst_n),
       .rst_out_n (west_rst_n[k])
     );
   end
 
   puppi_reset_sync u_north_reset_sync (
     .clk       (clk),
-    .rst_in_n  (rst_n),
+    .rst_in_n  (core_rst_n),
     .rst_out_n (north_rst_n)
   );
 
   puppi_reset_sync u_east_reset_sync (
     .clk       (clk),
-    .rst_in_n  (rst_n),
+    .rst_in_n  (core_rst_n),
     .rst_out_n (east_rst_n)
   );
 

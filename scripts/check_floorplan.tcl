@@ -84,6 +84,15 @@ set die_shape [exec grep -m1 "^DIEAREA" $def_file]
 set corners [regexp -all {\(} $die_shape]
 verdict [expr {$corners == 2}] "rectangular die" \
   [format "%.2f x %.2f um, %d points" $die_width $die_height $corners]
+if {[llength $core_size] == 2} {
+  lassign $core_size want_width want_height
+  set want_width [expr {$want_width + 2 * $core_margin}]
+  set want_height [expr {$want_height + 2 * $core_margin}]
+  verdict [expr {abs($die_width - $want_width) < 0.001 && abs($die_height - $want_height) < 0.001}] "outline" \
+    [format "%.3f x %.3f um, %.3f x %.3f um at freeze" $die_width $die_height $want_width $want_height]
+} else {
+  verdict 0 "outline" "no core_size in the settings since RTL freeze"
+}
 if {[dict exists $target aspect]} {
   lassign [dict get $target aspect] least most
   set aspect [expr {$die_width / $die_height}]
@@ -460,6 +469,10 @@ dict for {clock members} $scan_domains {
       if {$kind eq "block"} {
         if {$pin ne "scan_in\[$chain\]"} {
           set problem "enters [$item getName] on $pin"
+          break
+        }
+        if {$length > 0} {
+          set problem "enters [$item getName] after $length of the level's own flops"
           break
         }
         incr blocks

@@ -67,6 +67,30 @@ proc pin_net {iterm} {
   return $net
 }
 
+# Tell whether a net is driven from a tie cell, through buffers
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      return 1
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+      return [tie_driven [[$inst findITerm A] getNet]]
+    }
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set block [ord::get_db_block]
 
 # Sort the scan flops by clock
@@ -87,7 +111,8 @@ foreach inst [$block getInsts] {
 # A chain runs north up the west half of its strip and back south down
 # the east half, so that both of its ports sit on the south edge. Where
 # the netlist already threads a chain through blocks (the engines at the
-# top), this segment goes ahead of them.
+# top), this segment goes after them, so that stitching rewires only the
+# net into the scan output and every block keeps its RTL scan input.
 set chain_lengths {}
 dict for {port chains} $scan_domains {
   set members [lsort -integer -index 0 [dict get $flops $port]]
@@ -102,74 +127,33 @@ dict for {port chains} $scan_domains {
     set down [lsort -integer -decreasing -index 1 [lrange $strip $middle end]]
     set chain [lindex $chains $index]
 
-    # Take the sinks of the scan input, if any, to the end of the segment
+    # Start from the net into the scan output, or from the scan input
+    # where a tie cell drives the output
     set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set in_net [$in_port getNet]
-    if {$in_net eq "NULL"} {
-      set in_net [odb::dbNet_create $block "scan_in_$chain"]
-      $in_port connect $in_net
-    }
-    set sinks {}
-    foreach iterm [$in_net getITerms] {
-      lappend sinks $iterm
-    }
-    foreach bterm [$in_net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend sinks $bterm
-      }
-    }
-
-    # Keep back the flop nearest the scan output where blocks follow the
-    # segment, so that the last block hands over to it and not to the
-    # port across the die
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set order [concat $up $down]
-    set tail ""
-    if {[llength $sinks] > 0 && [llength $order] > 1} {
-      set pin_box [$out_port getBBox]
-      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      set nearest 0
-      set best 1e30
-      set position 0
-      foreach entry $order {
-        lassign $entry x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $position
-        }
-        incr position
+    set out_net [$out_port getNet]
+    set threaded [expr {$out_net ne "NULL" && [tie_driven $out_net] == 0}]
+    if {$threaded} {
+      set previous $out_net
+    } else {
+      set previous [$in_port getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $in_port connect $previous
       }
-      set tail [lindex $order $nearest 2]
-      set order [lreplace $order $nearest $nearest]
     }
 
-    set previous $in_net
-    foreach entry $order {
+    foreach entry [concat $up $down] {
       set inst [lindex $entry 2]
       [$inst findITerm SI] connect $previous
       set previous [pin_net [$inst findITerm QN]]
     }
 
-    # Hand the segment on to the old sinks, or else to the scan output
-    # in place of its tie cell
-    if {[llength $sinks] > 0} {
-      foreach sink $sinks {
-        $sink disconnect
-        $sink connect $previous
-      }
-      if {$tail ne ""} {
-        set block_out [$out_port getNet]
-        $out_port disconnect
-        [$tail findITerm SI] connect $block_out
-        $out_port connect [pin_net [$tail findITerm QN]]
-      }
-    } else {
-      set tie_net [$out_port getNet]
-      $out_port disconnect
-      $out_port connect $previous
-      remove_undriven_load $tie_net
+    # Hand the segment on to the scan output
+    $out_port disconnect
+    $out_port connect $previous
+    if {!$threaded} {
+      remove_undriven_load $out_net
     }
     lappend chain_lengths $chain [llength $strip]
   }

@@ -29,18 +29,24 @@ proc snap {value grid {offset 0}} {
 
 # Size the die around two columns of three engines
 # The west strip takes the ingress, vertex association, distributor and
-# register port. Its width follows from the top's own cell area at the
-# strip density, less what the channels hold.
+# register port. Its width was set from the top's own cell area at the
+# strip density. Since RTL freeze core_size holds the core, and the strip
+# takes the width that the engines, channel and east strip leave.
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {$south_channel + 3 * $engine_height + 2 * $channel}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set channel_area [expr {$channel * (3 * $engine_height + 2 * $channel) + $south_channel * 2 * $engine_width}]
-set west_strip [expr {$cell_area / $west_strip_density / $core_height}]
-set west_strip [expr {max($west_strip_least, $west_strip)}]
-set west_strip [snap $west_strip $site_width]
-set core_width [expr {$west_strip + 2 * $engine_width + $channel + $east_strip}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+  set west_strip [expr {$core_width - 2 * $engine_width - $channel - $east_strip}]
+  set west_strip [expr {floor($west_strip / $site_width + 1e-6) * $site_width}]
+} else {
+  set core_height [expr {$south_channel + 3 * $engine_height + 2 * $channel}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set west_strip [expr {$cell_area / $west_strip_density / $core_height}]
+  set west_strip [expr {max($west_strip_least, $west_strip)}]
+  set west_strip [snap $west_strip $site_width]
+  set core_width [expr {$west_strip + 2 * $engine_width + $channel + $east_strip}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: top cells %.0f um2, engine %.2f x %.2f um, west strip %.2f um, die %.2f x %.2f um" \
@@ -98,6 +104,32 @@ set_io_pin_constraint -pin_names [get_ports {out* }] -region right:*
 set_io_pin_constraint -pin_names [get_ports csr_*] -region bottom:0-[expr {$strip_end + $engine_width / 2}]
 set_io_pin_constraint -pin_names [get_ports {rst_n scan_*}] -region bottom:*
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance 2
+
+# Fence the core reset synchronizer beside its port
+# Its first stage is the only load of rst_n whose recovery is timed from
+# the port, so the fence keeps that path short. The edge synchronizers
+# are cleared from its output and stay beside their own ports.
+set reset_box [[$block findBTerm rst_n] getBBox]
+set reset_x [expr {([$reset_box xMin] + [$reset_box xMax]) / 2}]
+set fence_half_width [expr {round($reset_fence_width / 2 * $dbu)}]
+set fence_bottom [expr {round($core_margin * $dbu)}]
+set fence_top [expr {$fence_bottom + round($reset_fence_rows * $row_height * $dbu)}]
+set region [odb::dbRegion_create $block reset_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {$reset_x - $fence_half_width}] $fence_bottom \
+  [expr {$reset_x + $fence_half_width}] $fence_top
+set group [odb::dbGroup_create $region reset_fence]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match $reset_fence_cells [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+if {$fenced == 0} {
+  error "floorplan: no instance matches $reset_fence_cells"
+}
+puts [format "floorplan: fenced %d cells of %s at x %.2f um" $fenced $reset_fence_cells [expr {double($reset_x) / $dbu}]]
 
 # Insert taps
 tapcell -distance 25 \

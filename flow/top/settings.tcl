@@ -7,6 +7,8 @@ set extra_libs [list SS [list $::env(ENGINE_VIEWS)/puppi_engine_SS.lib] \
                      FF [list $::env(ENGINE_VIEWS)/puppi_engine_FF.lib]]
 
 # Floorplan
+# core_size holds the core at the freeze outline of 441.450 x 404.460 um.
+set core_size {439.290 402.300}
 set core_margin 1.08
 set channel 12.0
 set south_channel 12.0
@@ -17,6 +19,9 @@ set macro_halo 1.0
 set signal_layers M2-M7
 set pin_layer_h M4
 set pin_layer_v M5
+set reset_fence_cells {u_core_reset_sync.*}
+set reset_fence_width 8.0
+set reset_fence_rows 8
 
 # Scan
 set scan_domains {clk {0 1 2 3 4 5 6 7} csr_clk {8}}
