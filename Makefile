@@ -160,6 +160,17 @@ clean-top:
 	rm -rf $(BUILD)/top/synth.v $(BUILD)/top/*.odb $(BUILD)/top/*.def $(BUILD)/top/*.lef $(BUILD)/top/*.lib \
 	  $(BUILD)/top/*.spef $(BUILD)/top/*.gds $(BUILD)/top/puppi_top.v $(BUILD)/top/puppi_top.sdc
 
+# Kit update, applied to a copy of the kit at build time
+KIT := $(BUILD)/kit
+KIT_FILES := $(addprefix $(KIT)/,rcx_patterns.rules setRC.tcl banned_cells.tcl banned_cells.txt)
+
+.PHONY: kit
+kit: $(KIT_FILES)
+
+$(KIT_FILES) &: scripts/kit_update.py $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+	@mkdir -p $(KIT)
+	python3 scripts/kit_update.py --out $(KIT) 2>&1 | tee $(KIT)/kit_update.log
+
 # ---------------------------------------------------------------------------
 # Project checks
 #
@@ -293,7 +304,7 @@ SIGNOFF_CI := $(BUILD)/signoff_ci
 
 .PHONY: ci ci-function ci-early ci-checks signoff
 
-ci: ci-function ci-flow ci-early ci-checks eqcheck-engine eqcheck-top
+ci: ci-function ci-flow ci-early ci-checks equivalence-engine equivalence-top
 	@echo "ci: all steps passed"
 
 ci-function:
@@ -323,17 +334,17 @@ signoff: engine top
 EQUIV_STAGE ?=
 equivalence = BUILD_DIR=$(BUILD) THREADS=$(THREADS) EQUIV_STAGE=$(EQUIV_STAGE) tools/equivalence.sh $(1)
 
-.PHONY: eqcheck eqcheck-engine eqcheck-top eqcheck-fault
+.PHONY: equivalence-all equivalence-engine equivalence-top equivalence-fault
 
-eqcheck: eqcheck-engine eqcheck-top
+equivalence-all: equivalence-engine equivalence-top
 
-eqcheck-engine:
+equivalence-engine:
 	$(call equivalence,engine)
 
-eqcheck-top:
+equivalence-top:
 	$(call equivalence,top)
 
 # One gate of the top changed in a copy of its netlist
-eqcheck-fault:
+equivalence-fault:
 	@mkdir -p $(FAULTS)
 	@$(call expect_failure,$(call equivalence,top --broken),$(FAULTS)/equivalence.log,EQUIV FAIL puppi_top: not equivalent)
