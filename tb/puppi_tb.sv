@@ -740,7 +740,7 @@ module puppi_tb;
     return event_data;
   endfunction
 
-  // Test: slot reuse with outputs held, same-parity numbers, stale entries
+  // Test: slot reuse with outputs held, same-parity numbers, stale entries, refill pace
   task automatic test_slots();
     ready_mode = 3;
     program_weights(9, 4'b0001, 30, 46, 2);
@@ -756,6 +756,7 @@ module puppi_tb;
     settle("slot reuse");
     check_counters(6'b000001, 1 << EVENTS);
     check_charged_burst(91, 6);
+    check_refill_pace(97, 5);
   endtask
 
   // Events of 128 own charged candidates and nothing else, offered back to
@@ -784,6 +785,34 @@ module puppi_tb;
       if (period > CHARGED_BURST_PERIOD)
         fail($sformatf("out%0d took %0d cycles an event for charged-only events, more than %0d", k, period,
                        CHARGED_BURST_PERIOD));
+    end
+  endtask
+
+  // Full events, each followed by an empty one, offered back to back. The
+  // empty event holds the other store, so each full event fills the store
+  // that the previous full event has just left, entry by entry behind its
+  // readout tokens. 800 cycles an event allows for 512 of dispatch, 14 of
+  // lane drain and 224 own words taken one a cycle, with the fill and output
+  // pipelines.
+  localparam int REFILL_PERIOD = 800;
+
+  task automatic check_refill_pace(int first, int pairs);
+    for (int i = 0; i < pairs; i++) begin
+      stimulus_event empty;
+      empty = new(first + 2 * i + 1);
+      queue_event(full_event(first + 2 * i));
+      queue_event(empty);
+    end
+    settle("full events behind empty ones, back to back");
+
+    // Mean spacing of the full events' trailers, leaving out the first pair
+    for (int k = 0; k < LINKS; k++) begin
+      longint period;
+      period = (link_done[(first + 2 * (pairs - 1)) * LINKS + k] - link_done[(first + 2) * LINKS + k]) / (pairs - 2);
+      $display("  out%0d: %0d cycles a full event behind an empty one", k, period);
+      if (period > REFILL_PERIOD)
+        fail($sformatf("out%0d took %0d cycles a full event behind an empty one, more than %0d", k, period,
+                       REFILL_PERIOD));
     end
   endtask
 
