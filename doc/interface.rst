@@ -644,9 +644,9 @@ Scan
 ----
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chains never mix
-clocks. The top has nine chains. Chain k (0 to 7) runs through the top's own
-segment k and then chain k of engines 0 to 5, and chain 8 holds the
-``csr_clk`` flops. Each engine has eight chains on ``scan_in[7:0]`` and
+clocks. The top has nine chains. Chain k (0 to 7) runs through chain k of
+engines 0 to 5 and then through the top's own segment k, and chain 8 holds
+the ``csr_clk`` flops. Each engine has eight chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``. Hold ``scan_en`` at 0 in functional mode, and assert both
 resets after a shift before you send traffic.
 

@@ -242,7 +242,12 @@ Output
   leaves free on that store (reads of the other store never delay it), so own
   candidates are sent even when dispatch stops at its cap. Under a backlog, an
   event of own charged words alone is sent within 300 cycles of the previous
-  one. Halo copies are never sent.
+  one. When full events alternate with empty ones under a backlog, each full
+  event fills the store that the previous full event has just left, and its
+  neutral of entry e waits only for readout token e of that event. A full
+  event is then sent every 800 cycles or fewer (512 cycles of dispatch, 14 of
+  lane drain and 224 own words taken one a cycle, plus the pipelines). Halo
+  copies are never sent.
 
 Pair arithmetic
 ~~~~~~~~~~~~~~~
@@ -453,7 +458,7 @@ workload, so the banks get M5 pairs every 1.08 µm joined to their M4
 stripes and to M6, and every row end beside a macro gets two strap pairs
 for the clock buffers that stand there.
 
-The top is 439.0 µm wide and 404.5 µm high. The engines stand in two
+The top is 441.450 µm wide and 404.460 µm high, as fixed at RTL freeze. The engines stand in two
 columns of three, sectors 0, 1 and 2 down the west column and 3, 4 and 5 up
 the east column, so that neighbours in φ are neighbours on the die. Channels
 between engines are 12 µm wide. A west strip holds the ingress, the vertex
