@@ -40,6 +40,41 @@ for path in gds.split():
     layout.read(path, merge)
     print(f"stream: merged {path}")
 
+# Draw the supply pins of macros without layout
+# The macro grids land their M4 vias on these pins. Without them each
+# via's M4 enclosure stands alone in the GDS, 0.096 um high and narrower
+# than the pin, which breaks M4.W.3 wherever the macro is not read as a
+# black box, as in the top. Signal pins stay out, since their 0.024 um
+# squares would break M4.W.5.
+allowed = re.compile(allow_empty) if allow_empty else None
+supplies = re.compile(r"^(VDD|VSS)$")
+pin_options = technology.load_layout_options
+pin_options.lefdef_config.lef_files = []
+pin_options.lefdef_config.pin_property_name = "pin"
+abstracts = {}
+for lef in lefs.split():
+    abstract = pya.Layout()
+    abstract.read(lef, pin_options)
+    for cell in abstract.each_cell():
+        if allowed and allowed.match(cell.name):
+            abstracts[cell.name] = (abstract, cell)
+drawn = 0
+for instance in top_cell.each_inst():
+    master = instance.cell
+    if master.name not in abstracts or not master.is_empty():
+        continue
+    abstract, cell = abstracts[master.name]
+    for index in abstract.layer_indexes():
+        info = abstract.get_info(index)
+        if not info.name.endswith(".PIN"):
+            continue
+        target = top_cell.shapes(layout.layer(info.layer, 0))
+        for shape in cell.shapes(index).each():
+            if shape.is_box() and supplies.match(str(shape.property("pin"))):
+                target.insert(shape.dbox.transformed(instance.dcplx_trans))
+                drawn += 1
+print(f"stream: drew {drawn} supply pin shapes of macros without layout")
+
 # Keep the design's own tree only
 result = pya.Layout()
 result.dbu = layout.dbu
