@@ -198,18 +198,24 @@ write_netlist = $(call stage_env,$(1)) NETLIST_STAGE=$(CHECK_ODB) $(call PLACE_R
 check_floorplan = $(call stage_env,$(1)) CHECK_DEF=$(2) $(call PLACE_ROUTE,scripts/check_floorplan.tcl) 2>&1 | \
   grep --line-buffered "^floorplan:"
 
-# Flat timing in one mode
-flat_timing = SIGNOFF_MODE=$(1) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FLAT_PROPAGATED=$(FLAT_PROPAGATED) \
+# Flat timing in one mode at one corner
+flat_timing = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) BUILD_DIR=$(BUILD) THREADS=$(THREADS) FLAT_PROPAGATED=$(FLAT_PROPAGATED) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) \
-  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) $(2) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) $(3) \
   $(call PLACE_ROUTE,scripts/flat_timing.tcl)
 
-# Flat timing in both modes, with logs and reports in one folder
+# Flat timing in both modes at every corner, one session each, with logs
+# and reports in one folder. A session that ends without a verdict fails.
 flat_timing_modes = status=0; \
   for mode in func shift; do \
-    $(call flat_timing,$$mode,FLAT_REPORTS=$(1)) > $(1)/$$mode.log 2>&1 || status=1; \
-    grep -E "^flat: (PASS|FAIL)|ports count from|unannotated" $(1)/$$mode.log; \
+    for corner in $(CORNERS); do \
+      log=$(1)/$${mode}_$$corner.log; \
+      $(call flat_timing,$$mode,$$corner,FLAT_REPORTS=$(1)) > $$log 2>&1 || status=1; \
+      grep -q "^flat: PASS" $$log || status=1; \
+      grep -E "^flat: (PASS|FAIL)|ports count from|offset|unannotated" $$log || echo "flat: FAIL $$mode $$corner gave no verdict, see $$log"; \
+    done; \
   done; \
+  if [ $$status -eq 0 ]; then echo "flat: PASS both modes at $(CORNERS)"; else echo "flat: FAIL, logs in $(1)"; fi; \
   exit $$status
 
 # Run a check on a broken input and pass only if it fails with the expected message
@@ -220,7 +226,7 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed 
 .PHONY: check-targets flat-timing check-ir-sum check-floorplan-fault check-scan-fault check-targets-fault
 .PHONY: flat-timing-fault check-ir-sum-fault
 
-checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing check-ir-sum
+checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum
 check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault
 
 check-floorplan-engine:
@@ -253,8 +259,8 @@ flat-timing:
 .PHONY: flat-timing-routed
 flat-timing-routed: FLAT_TOP_NETLIST = $(BUILD)/top/puppi_top.v
 flat-timing-routed: FLAT_ENGINE_NETLIST = $(BUILD)/engine/puppi_engine.v
-flat-timing-routed: FLAT_TOP_SPEF = $(BUILD)/top/puppi_top_SS.spef
-flat-timing-routed: FLAT_ENGINE_SPEF = $(BUILD)/engine/puppi_engine_SS.spef
+flat-timing-routed: FLAT_TOP_SPEF = $(BUILD)/top/puppi_top_$$corner.spef
+flat-timing-routed: FLAT_ENGINE_SPEF = $(BUILD)/engine/puppi_engine_$$corner.spef
 flat-timing-routed: FLAT_PROPAGATED = 1
 flat-timing-routed:
 	@mkdir -p $(BUILD)/flat_routed
@@ -288,7 +294,7 @@ flat-timing-fault:
 	! cmp -s flow/puppi_top.sdc $(FAULTS)/puppi_top_fast.sdc
 	$(call write_netlist,engine)
 	$(call write_netlist,top)
-	@$(call expect_failure,$(call flat_timing,func,FLAT_SDC=$(FAULTS)/puppi_top_fast.sdc FLAT_REPORTS=$(FAULTS)/flat),$(FAULTS)/flat.log,flat: FAIL func slow setup WNS -[0-9]{3})
+	@$(call expect_failure,$(call flat_timing,func,SS,FLAT_SDC=$(FAULTS)/puppi_top_fast.sdc FLAT_REPORTS=$(FAULTS)/flat),$(FAULTS)/flat.log,flat: FAIL func SS setup WNS -[0-9]{3})
 
 check-ir-sum-fault:
 	@mkdir -p $(FAULTS)/puppi_engine $(FAULTS)/puppi_top
