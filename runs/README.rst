@@ -12,6 +12,7 @@ global routing over the real capacity for routed runs, and DRC is the
 router's count. Runs E1 to T3 were made from the working tree on commit
 8f93ab1, E5 to T11 on commit 01f409a, and E8 to T22 on the working
 trees between commits ea85bf2 and b42ee39, each with the RTL of its day.
+E10 and T24 were made from the working tree that became commit 4ea7381.
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -52,6 +53,8 @@ overflow of T8 to T22 was not read off.
    T21   top    routing    -6.0     -18      +3.4      n/a      0     n/a             ECO takes out hold buffers
    T22   top    routing    +3.9     0        +3.4      n/a      0     152,773 (86%)   hold room of 12 ps
    T23   top    routing    -86.3    -213     +2.1      n/a      0     n/a             cut resistance in extraction
+   E10   engine routing    +14.3    0        +5.0      n/a      0     17,366 (75%)    cut resistance, fixed outline
+   T24   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   edge resets, scan after engines
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -72,6 +75,15 @@ Records
 - ``top_route_2.rst``: the capture clock branch, the timing ECO and the
   extraction that close the top, runs T12 to T22.
 - ``flat_timing_1.rst``: flat timing of the routed chip.
+- ``flat_timing_2.rst``: flat timing against the top's own register
+  mean, one corner a session, on runs E9 and T22 and again on E10 and
+  T24.
+- ``top_drc_1.rst``: the top's M4.W.3 markers, traced to macro grid vias
+  that the GDS showed without their macro pins.
+- ``top_capture_window_1.rst``: the budget of the regionizer capture
+  window at sign-off of run T24.
+- ``eco_kit_update.rst``: the kit update and its effect on one net a
+  layer.
 
 Pictures
 --------
