@@ -256,11 +256,19 @@ module puppi_tb;
   end
 
   // Nothing moves while the core reset is asserted
+  // Skip the first edge of the power-on reset. From a random start state the core
+  // synchronizer may already be low, so no falling edge clears the edge synchronizers
+  // and their flop models clear only at that clock edge.
+  bit power_on_edge = 1'b1;
+
   always @(posedge clk)
-    if (!rst_n)
-      assert (rgn_ready == '0 && !vtx_ready && out_valid == '0)
-        else fail_now($sformatf("ready or valid high in core reset: rgn_ready=%b vtx_ready=%b out_valid=%b",
-                            rgn_ready, vtx_ready, out_valid));
+    if (!rst_n) begin
+      if (!power_on_edge)
+        assert (rgn_ready == '0 && !vtx_ready && out_valid == '0)
+          else fail_now($sformatf("ready or valid high in core reset: rgn_ready=%b vtx_ready=%b out_valid=%b",
+                              rgn_ready, vtx_ready, out_valid));
+      power_on_edge = 1'b0;
+    end
 
   // Register port handshake
   always @(posedge csr_clk)
