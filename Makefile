@@ -160,16 +160,122 @@ clean-top:
 	rm -rf $(BUILD)/top/synth.v $(BUILD)/top/*.odb $(BUILD)/top/*.def $(BUILD)/top/*.lef $(BUILD)/top/*.lib \
 	  $(BUILD)/top/*.spef $(BUILD)/top/*.gds $(BUILD)/top/puppi_top.v $(BUILD)/top/puppi_top.sdc
 
-# Kit update, applied to a copy of the kit at build time
+# ---------------------------------------------------------------------------
+# Kit update ECO
+#
+# Each level's ECO build starts from the frozen 6_final.odb of that level,
+# timed on the updated extraction rules, and the top's ECO reads the ECO
+# engine's views. The frozen builds are left as they are.
+
 KIT := $(BUILD)/kit
 KIT_FILES := $(addprefix $(KIT)/,rcx_patterns.rules setRC.tcl banned_cells.tcl banned_cells.txt)
 
-.PHONY: kit
-kit: $(KIT_FILES)
+# Stage environment of one level's ECO build
+eco_env = FLOW_LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)_eco FROZEN_DIR=$(BUILD)/$(1) KIT_DIR=$(KIT) \
+  ENGINE_VIEWS=$(BUILD)/engine_eco SDC_FILE=flow/puppi_$(1).sdc THREADS=$(THREADS)
 
+# Hand-off views of one level's ECO build
+eco_views = $(BUILD)/$(1)_eco/final.gds $(BUILD)/$(1)_eco/puppi_$(1).lef $(BUILD)/$(1)_eco/puppi_$(1).v \
+  $(BUILD)/$(1)_eco/puppi_$(1).sdc \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)_eco/puppi_$(1)_$(corner).lib $(BUILD)/$(1)_eco/puppi_$(1)_$(corner).spef)
+
+.PHONY: kit eco-engine eco-top eco
+kit: $(KIT_FILES)
+eco-engine: $(BUILD)/engine_eco/reports/final_pass.txt $(call eco_views,engine)
+eco-top: $(BUILD)/top_eco/reports/final_pass.txt $(call eco_views,top)
+eco: eco-engine eco-top
+
+# Updated kit files
 $(KIT_FILES) &: scripts/kit_update.py $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
 	@mkdir -p $(KIT)
 	python3 scripts/kit_update.py --out $(KIT) 2>&1 | tee $(KIT)/kit_update.log
+
+define eco_level
+# Frozen layout extracted on the updated rules
+$(BUILD)/$(1)_eco/frozen.spef: $(BUILD)/$(1)/6_final.odb $(KIT)/rcx_patterns.rules flow/scripts/extract.tcl
+	@mkdir -p $$(@D)
+	$$(call eco_env,$(1)) EXTRACT_RULES=$(KIT)/rcx_patterns.rules EXTRACT_DEF=$(BUILD)/$(1)/final.def EXTRACT_SPEF=$$@ \
+	  $$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $$(@D)/5_extract.log
+
+# ECO stage
+$(BUILD)/$(1)_eco/6_final.odb: $(BUILD)/$(1)_eco/frozen.spef $(KIT_FILES) flow/scripts/kit_eco.tcl \
+  flow/$(1)/eco_settings.tcl flow/$(1)/settings.tcl flow/scripts/platform.tcl
+	$$(call eco_env,$(1)) CORNERS="SS FF" $$(call PLACE_ROUTE,flow/scripts/kit_eco.tcl) 2>&1 | tee $$(@D)/6_kit_eco.log
+
+# ECO layout extracted on the updated rules
+$(BUILD)/$(1)_eco/6_final.spef: $(BUILD)/$(1)_eco/6_final.odb flow/scripts/extract.tcl
+	$$(call eco_env,$(1)) EXTRACT_RULES=$(KIT)/rcx_patterns.rules EXTRACT_DEF=$$(@D)/final.def EXTRACT_SPEF=$$@ \
+	  $$(OPENROAD) flow/scripts/extract.tcl 2>&1 | tee $$(@D)/6_extract.log
+
+# Final report
+$(BUILD)/$(1)_eco/reports/final_pass.txt: $(BUILD)/$(1)_eco/6_final.odb $(BUILD)/$(1)_eco/6_final.spef \
+  flow/scripts/final_report.tcl flow/scripts/clock_report.tcl $(wildcard signoff/pending)
+	$$(call eco_env,$(1)) CORNERS="SS FF" $$(call PLACE_ROUTE,flow/scripts/final_report.tcl) 2>&1 | \
+	  tee $(BUILD)/$(1)_eco/7_report.log
+
+# Hand-off views, one corner a session
+$(BUILD)/$(1)_eco/puppi_$(1).lef: $(BUILD)/$(1)_eco/6_final.odb flow/scripts/handoff.tcl
+	$$(call eco_env,$(1)) CORNERS=SS VIEW=lef $$(call PLACE_ROUTE,flow/scripts/handoff.tcl) 2>&1 | tee $$(@D)/handoff_lef.log
+
+$(BUILD)/$(1)_eco/puppi_$(1).v: $(BUILD)/$(1)_eco/6_final.odb flow/scripts/handoff.tcl
+	$$(call eco_env,$(1)) CORNERS=SS VIEW=netlist $$(call PLACE_ROUTE,flow/scripts/handoff.tcl) 2>&1 | \
+	  tee $$(@D)/handoff_netlist.log
+
+$(BUILD)/$(1)_eco/puppi_$(1).sdc: $(BUILD)/$(1)_eco/puppi_$(1)_TT.lib
+endef
+
+define eco_corner_views
+$(BUILD)/$(1)_eco/puppi_$(1)_$(2).lib: $(BUILD)/$(1)_eco/6_final.odb $(BUILD)/$(1)_eco/6_final.spef flow/scripts/handoff.tcl \
+  flow/puppi_$(1).sdc
+	$$(call eco_env,$(1)) CORNERS=$(2) VIEW=lib SDC_NO_DRIVERS=1 \
+	  $$(call PLACE_ROUTE,flow/scripts/handoff.tcl) 2>&1 | tee $$(@D)/handoff_$(2).log
+
+$(BUILD)/$(1)_eco/puppi_$(1)_$(2).spef: $(BUILD)/$(1)_eco/puppi_$(1)_$(2).lib
+endef
+
+$(foreach level,engine top,$(eval $(call eco_level,$(level))))
+$(foreach level,engine top,$(foreach corner,$(CORNERS),$(eval $(call eco_corner_views,$(level),$(corner)))))
+
+# The top's ECO reads the ECO engine's views
+$(BUILD)/top_eco/frozen.spef: $(BUILD)/engine_eco/puppi_engine.lef
+$(BUILD)/top_eco/6_final.odb: $(BUILD)/engine_eco/puppi_engine.lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/engine_eco/puppi_engine_$(corner).lib)
+
+# GDS, with the kit cells and, at the top, the ECO engine merged in
+$(BUILD)/engine_eco/final.gds: $(BUILD)/engine_eco/6_final.odb flow/scripts/stream.py
+	klayout -zz -r flow/scripts/stream.py -rd def_path=$(BUILD)/engine_eco/final.def -rd out=$@ -rd top=puppi_engine \
+	  -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd allow_empty="fake.*" 2>&1 | tee $(@D)/stream.log
+
+$(BUILD)/top_eco/final.gds: $(BUILD)/top_eco/6_final.odb $(BUILD)/engine_eco/final.gds $(BUILD)/engine_eco/puppi_engine.lef \
+  flow/scripts/stream.py
+	klayout -zz -r flow/scripts/stream.py -rd def_path=$(BUILD)/top_eco/final.def -rd out=$@ -rd top=puppi_top \
+	  -rd lefs="$(KIT_LEFS) $(BUILD)/engine_eco/puppi_engine.lef" -rd gds="$(KIT_GDS) $(BUILD)/engine_eco/final.gds" \
+	  -rd allow_empty="fake.*" 2>&1 | tee $(@D)/stream.log
+
+# Changed instances of an ECO level against its frozen level
+eco_changes = ECO_FROZEN_DEF=$(BUILD)/$(1)/final.def ECO_CHANGED_DEF=$(2) ECO_BANNED=$(KIT)/banned_cells.tcl $(3) \
+  $(OPENROAD) scripts/eco_changes.tcl
+
+.PHONY: eco-changes-engine eco-changes-top eco-changes-fault
+
+eco-changes-engine: $(KIT)/banned_cells.tcl
+	@mkdir -p $(BUILD)/engine_eco
+	$(call eco_changes,engine,$(BUILD)/engine_eco/final.def) > $(BUILD)/engine_eco/eco_changes.log 2>&1; \
+	  status=$$?; grep -E "^(eco:|PASS|FAIL)" $(BUILD)/engine_eco/eco_changes.log; exit $$status
+
+eco-changes-top: $(KIT)/banned_cells.tcl
+	@mkdir -p $(BUILD)/top_eco
+	$(call eco_changes,top,$(BUILD)/top_eco/final.def,ECO_LEFS=$(BUILD)/engine/puppi_engine.lef) \
+	  > $(BUILD)/top_eco/eco_changes.log 2>&1; status=$$?; grep -E "^(eco:|PASS|FAIL)" $(BUILD)/top_eco/eco_changes.log; \
+	  exit $$status
+
+# One macro turned and one banned inverter put back in a copy of the engine
+eco-changes-fault: $(KIT)/banned_cells.tcl
+	@mkdir -p $(FAULTS)
+	sed -e '/u_lane0\.u_neutral_bank\.u_macro fakeregfile/s/) N ;/) FN ;/' \
+	  -e '0,/ INVx2_ASAP7_75t_SL /s// INVx1_ASAP7_75t_SL /' $(BUILD)/engine/final.def > $(FAULTS)/engine_eco_broken.def
+	! cmp -s $(BUILD)/engine/final.def $(FAULTS)/engine_eco_broken.def
+	@$(call expect_failure,$(call eco_changes,engine,$(FAULTS)/engine_eco_broken.def),$(FAULTS)/eco_changes.log,FAIL eco changes of puppi_engine \(2 failed\))
 
 # ---------------------------------------------------------------------------
 # Project checks
@@ -227,7 +333,7 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed 
 .PHONY: flat-timing-fault check-ir-sum-fault
 
 checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum
-check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault
+check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault eco-changes-fault
 
 check-floorplan-engine:
 	$(call check_floorplan,engine,$(BUILD)/engine/$(CHECK_DEF).def)
@@ -324,10 +430,15 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top
 
-signoff: engine top
+# Every level and the ECO, each signed off, then the project's own checks
+# on the routed layouts. The engine's runs come first, because the
+# levels check of the top reads them.
+signoff: engine top gds-engine gds-top eco
 	signoff run signoff/puppi_engine.toml -j $(THREADS)
 	signoff run signoff/puppi_top.toml -j $(THREADS)
-	$(MAKE) checks
+	signoff run signoff/puppi_engine_eco.toml -j $(THREADS)
+	signoff run signoff/puppi_top_eco.toml -j $(THREADS)
+	$(MAKE) checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
 
 # ---------------------------------------------------------------------------
 # Equivalence with the RTL

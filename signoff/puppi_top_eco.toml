@@ -1,0 +1,95 @@
+include = "signoff/puppi_top.limits.toml"
+design = "designs/puppi_top.json"
+patience = 2
+
+# Build folder, which -D build=... moves for a copy of the builds
+[vars]
+build = "build"
+
+# The ECO changes no function, so the frozen synthesized netlist stands
+[files]
+synth = "$build/top/synth.v"
+def = "$build/top_eco/final.def"
+gds = "$build/top_eco/final.gds"
+
+# Corners on the updated extraction rules
+[[corner]]
+name = "SS"
+rcx = "$build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "$build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "$build/kit/rcx_patterns.rules"
+
+[[mode]]
+name = "func"
+sdc = ["flow/puppi_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/puppi_top.sdc"]
+
+# The ECO engine
+[[macro]]
+name = "puppi_engine"
+lef = "$build/engine_eco/puppi_engine.lef"
+gds = "$build/engine_eco/final.gds"
+lib = { slow = "$build/engine_eco/puppi_engine_SS.lib", typical = "$build/engine_eco/puppi_engine_TT.lib", fast = "$build/engine_eco/puppi_engine_FF.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["model/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Register port handshake between csr_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request_level", "u_csr.done_level"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.command_write", "u_csr.command_addr", "u_csr.command_wdata", "u_csr.core_rdata"]
+reason = "command and read data are held stable while the synchronized request or done level enables their capture"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "csr_rst_n"]
+reason = "asserted asynchronously at the port and released through a two-flop synchronizer in its own domain"
+
+# Regionizer capture flops, clocked ahead of the register mean
+[[timing.offset]]
+name = ["u_ingress.g_link*.u_skid.capture_data*", "u_ingress.g_link*.u_skid.capture_valid*"]
+reason = "the capture flops of the rgn* inputs have a clock branch of their own that arrives about 110 ps ahead of the register mean at SS, because 5% OCV on a reference and a capture clock of about 550 ps leaves the 451 ps input budget no hold window at the mean"
+
+[[allow]]
+what = "unread_input"
+names = ["vtx_data[60]", "vtx_data[61]", "vtx_data[62]", "vtx_data[63]"]
+reason = "bits 63 to 60 of the vertex word are ignored by the specification's word format"
+
+# Frozen top, read from its DEF
+[frozen]
+start = "$build/top/final.def"
+keep = ["pins", "pin_order", "outline"]
+
+# Changed standard cells, at most 8% of them
+# Replaced banned cells count among the resized ones here, so the bound
+# is kept with them included.
+[[goal]]
+figure = "changed_cells_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max = 8.0
