@@ -1012,14 +1012,22 @@ module puppi_tb;
     queue_sync();
     queue_reset_traffic(number, 4);
 
+    // Hold the outputs not ready from the first trailer on link 1, so that
+    // every output link has a word waiting when the reset is asserted
+    while (epochs[$].input_trailers[1] < 1) begin
+      @(posedge clk);
+      if (senders_idle()) fail("traffic ended before the first trailer on link 1");
+    end
+    ready_mode = 3;
+
     // Reset at the minimum length when link 0 has finished an event that the
     // others are still sending, with a read of ID pending
     while (!(epochs[$].input_trailers[0] > epochs[$].input_trailers[1] && epochs[$].input_trailers[1] >= 2 &&
-             rgn_valid[1] && !rgn_last[1])) begin
+             rgn_valid[1] && !rgn_last[1] && out_valid == '1)) begin
       @(posedge clk);
       if (senders_idle()) fail("traffic ended before the reset point");
     end
-    $display("  core reset with link 0 ahead (link trailers %0d and %0d), a read of ID pending",
+    $display("  core reset with link 0 ahead (link trailers %0d and %0d), every output offering, a read of ID pending",
              epochs[$].input_trailers[0], epochs[$].input_trailers[1]);
     fork
       begin
@@ -1031,6 +1039,7 @@ module puppi_tb;
         core_reset(16, 0.05);
       end
     join
+    ready_mode = 1;
     queue_reset_traffic(number, 2);
     access_after_reset(0);
     settle("core reset in mid-traffic");
