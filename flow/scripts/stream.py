@@ -58,7 +58,7 @@ for lef in lefs.split():
     for cell in abstract.each_cell():
         if allowed and allowed.match(cell.name):
             abstracts[cell.name] = (abstract, cell)
-drawn = 0
+pins = []
 for instance in top_cell.each_inst():
     master = instance.cell
     if master.name not in abstracts or not master.is_empty():
@@ -68,12 +68,35 @@ for instance in top_cell.each_inst():
         info = abstract.get_info(index)
         if not info.name.endswith(".PIN"):
             continue
-        target = top_cell.shapes(layout.layer(info.layer, 0))
         for shape in cell.shapes(index).each():
             if shape.is_box() and supplies.match(str(shape.property("pin"))):
-                target.insert(shape.dbox.transformed(instance.dcplx_trans))
-                drawn += 1
-print(f"stream: drew {drawn} supply pin shapes of macros without layout")
+                pins.append((layout.layer(info.layer, 0), shape.dbox.transformed(instance.dcplx_trans)))
+
+# Cut each pin back from the wire ends beside it
+# The abstract's signal pins share rows with the supply pins, and the
+# router ends a wire on a signal pin 0.024 um short of a supply pin. A
+# real macro keeps that gap inside its own layout; drawn in full, the
+# supply pin would break the 0.040 um end spacing (M4.S.2) there.
+pin_spacing = 0.048
+trimmed = 0
+for layer, box in pins:
+    left, right = box.left, box.right
+    probe = pya.DBox(box.left - pin_spacing, box.bottom, box.right + pin_spacing, box.top)
+    found = top_cell.begin_shapes_rec_touching(layer, probe)
+    while not found.at_end():
+        other = found.shape().dbbox().transformed(found.dtrans())
+        found.next()
+        if other.top <= box.bottom or other.bottom >= box.top:
+            continue
+        if other.right <= box.left and box.left - other.right < pin_spacing:
+            left = max(left, other.right + pin_spacing)
+        if other.left >= box.right and other.left - box.right < pin_spacing:
+            right = min(right, other.left - pin_spacing)
+    if (left, right) != (box.left, box.right):
+        trimmed += 1
+    if right > left:
+        top_cell.shapes(layer).insert(pya.DBox(left, box.bottom, right, box.top))
+print(f"stream: drew {len(pins)} supply pin shapes of macros without layout, {trimmed} cut back from wire ends")
 
 # Keep the design's own tree only
 result = pya.Layout()
