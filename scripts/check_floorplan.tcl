@@ -323,7 +323,8 @@ while {[gets $input line] >= 0} {
   if {[string match "END NETS*" $line]} {
     break
   }
-  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M[0-9]+)} $line] {
+  # Count segments only: a lone point with a via is the via's lower layer
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M[0-9]+)\s+\([^)]*\)\s+\(} $line] {
     dict incr wires [layer_number $layer]
   }
 }
