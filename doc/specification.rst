@@ -558,3 +558,35 @@ Sizes and margins
      - about 15 ps at SS
      - left so that the kit update's 12% more M1 to M4 capacitance can be
        closed in 8% of the instances
+
+Kit update
+----------
+
+After sign-off the kit is updated, and the update is closed as an ECO on
+the frozen engine and top (``make kit``, ``make eco``). The update bans the
+SLVT cells below and raises the wire capacitance per unit length by 12% on
+M1 to M4, both in the layer RC that placement and repair use and in the
+extraction rules. Resistance and the other layers are unchanged.
+
+Every SLVT flip-flop is banned. Latches and clock gates hold state in the
+same sequential library, so they are read as flip-flops and banned too.
+The x1 SLVT buffers and inverters are read as drive x1 and below. The
+banned cells are:
+
+* flip-flops: ``DFFASRHQNx1``, ``DFFHQNx1`` to ``x3``, ``DFFHQx4``,
+  ``DFFLQNx1`` to ``x3``, ``DFFLQx4``, ``DFFHQNV2Xx1`` to ``x3``,
+  ``DFFHQNV4Xx1`` to ``x3``, ``DFFHQNH2V2Xx1`` to ``x3``, ``DFHV2Xx1`` to
+  ``x4``, ``SDFHx1`` to ``x4`` and ``SDFLx1`` to ``x4``;
+* latches and clock gates: ``DHLx1`` to ``x3``, ``DLLx1`` to ``x3``,
+  ``ICGx1``, ``ICGx2``, ``ICGx2p67DC``, ``ICGx3``, ``ICGx4``, ``ICGx4DC``,
+  ``ICGx5``, ``ICGx5p33DC``, ``ICGx6p67DC`` and ``ICGx8DC``;
+* buffers and inverters: ``INVx1``, ``INVxp67``, ``INVxp33`` and the delay
+  buffers ``HB1xp67`` to ``HB4xp67``. The SLVT library has no buffer
+  smaller than ``BUFx2``.
+
+Each name ends in ``_ASAP7_75t_SL``. The flow reads only the LVT sequential
+library, so neither frozen level holds a banned cell. The ECO replaces a
+banned cell by its LVT twin, which has the same footprint, and mends
+setup and hold by Vt swaps first, because every added, removed, resized
+or moved instance counts against the 8% bound. Outlines, pins and macros
+stay where they are.
