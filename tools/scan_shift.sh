@@ -65,6 +65,18 @@ if [ ! -s "$cells" ]; then
   mv "$cells.tmp" "$cells"
 fi
 
+# Give every other clock gate size the model of ICGx1
+# Repair resizes clock gates in the routed netlists, and every size has
+# the same function.
+sizes=$work/icg_sizes.v
+: > "$sizes"
+for master in $(grep -ho "ICG[A-Za-z0-9]*_ASAP7_75t_L" "${netlists[@]}" | sort -u); do
+  [ "$master" = ICGx1_ASAP7_75t_L ] && continue
+  printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n  ICGx1_ASAP7_75t_L u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n' \
+    "$master" >> "$sizes"
+done
+echo "scan: $(grep -c '^module' "$sizes") clock gate sizes modelled as ICGx1"
+
 # Trace the chains for their lengths and polarity
 python3 scripts/scan_chains.py --top "$top" --plusargs "$work/chains.args" "${netlists[@]}"
 
@@ -74,7 +86,7 @@ echo "scan: simulating $top, log in $log"
 start=$(date +%s)
 status=0
 poppy sim -nospecify --timescale 1ns/1ps --build-threads "$threads" --threads 1 --cache "$work/cache" \
-  "${defines[@]}" "$cells" model/cells/ICGx1_ASAP7_75t_L.v model/fakeram7_128x64.sv model/fakeregfile_32x46.sv \
+  "${defines[@]}" "$cells" model/cells/ICGx1_ASAP7_75t_L.v "$sizes" model/fakeram7_128x64.sv model/fakeregfile_32x46.sv \
   "${netlists[@]}" tb/puppi_scan_tb.sv --top puppi_scan_tb -f "$work/chains.args" +seed=1 \
   > "$log" 2>&1 || status=$?
 grep -E "^SCAN" "$log" || tail -20 "$log"
