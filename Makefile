@@ -332,8 +332,8 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed 
 .PHONY: check-targets flat-timing check-ir-sum check-floorplan-fault check-scan-fault check-targets-fault
 .PHONY: flat-timing-fault check-ir-sum-fault
 
-checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum
-check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault eco-changes-fault
+checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum reset-x
+check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault eco-changes-fault reset-x-fault
 
 check-floorplan-engine:
 	$(call check_floorplan,engine,$(BUILD)/engine/$(CHECK_DEF).def)
@@ -371,6 +371,15 @@ flat-timing-routed: FLAT_PROPAGATED = 1
 flat-timing-routed:
 	@mkdir -p $(BUILD)/flat_routed
 	$(call flat_timing_modes,$(BUILD)/flat_routed)
+
+# Four-state run in which no control output may stay unknown after reset
+.PHONY: reset-x reset-x-fault
+reset-x:
+	BUILD_DIR=$(BUILD)/tb/reset_x tools/poppy_reset_x.sh
+
+reset-x-fault:
+	@mkdir -p $(FAULTS)
+	@$(call expect_failure,BUILD_DIR=$(BUILD)/tb/reset_x tools/poppy_reset_x.sh --broken,$(FAULTS)/reset_x.log,FAIL reset_x)
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py --engine $(SIGNOFF_REPORTS)/puppi_engine/report.json \
