@@ -13,3 +13,17 @@ puppi_engine,setup_slack_ns,0.014641
 puppi_engine,synth_cells,69191
 puppi_engine,timed_endpoints,89556
 puppi_engine,wire_length_um,548606
+puppi_engine_eco,bench_cycles_per_event,648
+puppi_engine_eco,bench_latency_cycles,702
+puppi_engine_eco,cell_area_um2,14094.1
+puppi_engine_eco,core_area_um2,23019.8
+puppi_engine_eco,die_area_um2,23698.2
+puppi_engine_eco,excepted_endpoints,0
+puppi_engine_eco,exceptions,2
+puppi_engine_eco,hold_slack_ns,0.004857
+puppi_engine_eco,period_ns,0.6944
+puppi_engine_eco,power_mw,271.433
+puppi_engine_eco,setup_slack_ns,0.012954
+puppi_engine_eco,synth_cells,69191
+puppi_engine_eco,timed_endpoints,89556
+puppi_engine_eco,wire_length_um,548606
