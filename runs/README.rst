@@ -55,6 +55,8 @@ overflow of T8 to T22 was not read off.
    T23   top    routing    -86.3    -213     +2.1      n/a      0     n/a             cut resistance in extraction
    E10   engine routing    +14.3    0        +5.0      n/a      0     17,366 (75%)    cut resistance, fixed outline
    T24   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   edge resets, scan after engines
+   EK1   engine kit ECO    +12.6    0        +4.8      n/a      0     17,366 (75%)    kit update, no change needed
+   TK1   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   kit update, 7 cells changed
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -84,10 +86,12 @@ Records
   window at sign-off of run T24.
 - ``eco_kit_update.rst``: the kit update and its effect on one net a
   layer.
+- ``eco_1.rst``: the kit-update ECO on the frozen engine and top, runs
+  EK1 and TK1.
 
 Pictures
 --------
 
 ``puppi_engine.png`` and ``puppi_top.png`` show the routed levels of
-runs E9 and T22 without the power grid. You rebuild them with
+runs E10 and T24 without the power grid. You rebuild them with
 ``make pictures``.
