@@ -27,3 +27,19 @@ puppi_engine_eco,setup_slack_ns,0.012954
 puppi_engine_eco,synth_cells,69191
 puppi_engine_eco,timed_endpoints,89556
 puppi_engine_eco,wire_length_um,548606
+puppi_top_eco,bench_cycles_per_event,648
+puppi_top_eco,bench_latency_cycles,702
+puppi_top_eco,cell_area_um2,10033.1
+puppi_top_eco,changed_cells_pct,0.0112594
+puppi_top_eco,core_area_um2,176726
+puppi_top_eco,die_area_um2,178549
+puppi_top_eco,excepted_endpoints,332
+puppi_top_eco,exceptions,6
+puppi_top_eco,hold_slack_ns,0.002156
+puppi_top_eco,max_delays_ns,0.6944
+puppi_top_eco,period_ns,0.6944
+puppi_top_eco,power_mw,1667.59
+puppi_top_eco,setup_slack_ns,0.003418
+puppi_top_eco,synth_cells,32492
+puppi_top_eco,timed_endpoints,64498
+puppi_top_eco,wire_length_um,593334
