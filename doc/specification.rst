@@ -522,8 +522,8 @@ Sizes and margins
      - derivation
    * - size
      - about 290,000 cells and 156 macros placed (planned 44,000 cells an
-       engine and 28,000 at the top); 68,995 an engine and 32,340 at the top
-       measured, 446,310 in all
+       engine and 28,000 at the top); 68,995 an engine and 32,489 at the top
+       measured (runs E10 and T24), 446,459 in all
      - eight lanes an engine are kept, because the throughput target needs
        them and the 156 macros follow them. The excess over the plan is
        registers outside the lanes (10,159 of the engine's 21,729 flops in

@@ -27,6 +27,21 @@ puppi_engine_eco,setup_slack_ns,0.012954
 puppi_engine_eco,synth_cells,69191
 puppi_engine_eco,timed_endpoints,89556
 puppi_engine_eco,wire_length_um,548606
+puppi_top,bench_cycles_per_event,648
+puppi_top,bench_latency_cycles,702
+puppi_top,cell_area_um2,10033.1
+puppi_top,core_area_um2,176726
+puppi_top,die_area_um2,178549
+puppi_top,excepted_endpoints,332
+puppi_top,exceptions,6
+puppi_top,hold_slack_ns,0.00201
+puppi_top,max_delays_ns,0.6944
+puppi_top,period_ns,0.6944
+puppi_top,power_mw,1665.42
+puppi_top,setup_slack_ns,0.00324
+puppi_top,synth_cells,32492
+puppi_top,timed_endpoints,64498
+puppi_top,wire_length_um,593331
 puppi_top_eco,bench_cycles_per_event,648
 puppi_top_eco,bench_latency_cycles,702
 puppi_top_eco,cell_area_um2,10033.1

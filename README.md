@@ -12,72 +12,111 @@ macros each (156 in all).
 
 ![Routed top level](runs/puppi_top.png)
 
-The design is **not signed off**. Both levels are routed, meet timing in
-the flow and have GDS and hand-off views. Every check of the engine's
-sign-off passes (one of them in a later run). The top's sign-off is open on six rows of `signoff/pending`, listed
-below.
+This is release 1.0. Its figures come from commit b0e7777, the flow
+of runs E10 (engine) and T24 (top) and their kit-update ECO builds, all
+recorded in `runs/`.
+
+The design is **not signed off**: `signoff/pending` holds five rows. The
+engine signs off (`SIGNOFF PASS`, run E10). The top's whole run (T24)
+passes every check but the static IR drop, and its ECO build (TK1) the
+same; the engine's ECO build (EK1) passes every check but the frozen
+comparison, which the command refuses for a layout that the ECO left
+unchanged (a `tool:` row). `make ci` passed in a clean clone on commit
+b0e7777.
 
 ## Targets and results
 
-Figures come from commit 540aaf9 (the flow of 485ef8e) and the runs named
-in the last column, recorded in `runs/`. Sign-off figures are those of `signoff run` on
-each level.
+Sign-off figures are those of `signoff run` on each level's whole
+configuration. "Flow" figures come from the flow's final report, which
+extracts the layout as sign-off does.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 21 ps uncertainty | slack ≥ 0 | engine +14.6 ps, top −0.9 ps (5 capture flops; +3.9 ps in the flow) | E9 sign-off, T22 sign-off |
-| hold at SS, TT and FF, 8 ps uncertainty | slack ≥ 0 | engine +4.9 ps, top +5.2 ps | E9 sign-off, T22 sign-off |
-| regionizer input window (capture flops) | setup and hold ≥ 0 | +7.5 ps setup, +2.9 ps hold | T22 flow on OpenROAD's extraction |
+| core clock, setup at SS with 5% OCV, 21 ps uncertainty | slack ≥ 0 | engine +14.6 ps, top +3.2 ps | E10, T24 sign-off |
+| hold at SS, TT and FF, 8 ps uncertainty | slack ≥ 0 | engine +4.9 ps, top +2.0 ps | E10, T24 sign-off |
+| regionizer input window (capture flops) | setup and hold ≥ 0 | +3.2 ps setup at SS, +6.3 ps hold at FF | T24 sign-off, `runs/top_capture_window_1.rst` |
 | throughput | one event per 648 cycles | 648 | bench `workload`, `make check-targets` |
 | latency, last input to last output | ≤ 720 cycles | 702 | bench `workload` |
-| SLVT share | ≤ 35% of cells | engine 1.5%, top 6.1%, chip 2.0% | E9, T22, `make check-targets` |
-| engine outline | about 1:1.6 at 62% start | 194.2 × 122.0 µm (1.59), 62% start, 75.4% routed | E9 |
-| channels between engines | ≤ 12 µm | 11.976 and 11.928 µm | T22 |
-| layers | engine M1 to M6, top to M7, M8 and M9 power | as required | E9, T22 |
-| static IR drop | 0.6% engine, 2.4% top, 3% summed | engine 0.40% (2.8 mV), top 1.31%, summed 1.68% (`make check-ir-sum`) | E9 sign-off, T22 sign-off |
-| engine power in the workload | none set | 271 mW, of which 222 mW in the SRAMs | E9 sign-off |
-| cells | 88,000 engine, 56,000 top (planned, locked) | 68,995 engine, 32,340 top | sign-off size |
-| flat timing of the routed chip | slack ≥ 0 | register paths met at every corner; clk port paths −7.9 ps at SS against an engine register as reference | `runs/flat_timing_1.rst` |
+| SLVT share | ≤ 35% of cells | engine 1.5%, top 6.0%, chip 2.0% | E10, T24, `make check-targets` |
+| size | about 290,000 cells and 156 macros placed | 446,459 cells (six engines of 68,995 and a top of 32,489) and 156 macros | E10, T24 sign-off size |
+| engine outline | about 1:1.6 at 62% start | 194.184 × 122.040 µm (1.59), 62% start, 75.4% routed | E10 |
+| top outline and channels | rectangle, channels ≤ 12 µm | 441.450 × 404.460 µm, channels 11.976 and 11.928 µm | T24 |
+| layers | engine M1 to M6, top to M7, M8 and M9 power | engine signals M2 to M6, top M2 to M7 | E10, T24, `make check-floorplan-*` |
+| static IR drop | 0.6% engine, 2.4% top, 3% summed | engine 0.40%, top 17.95% (open), summed not met | E10, T24 sign-off, `make check-ir-sum` |
+| DRC | no class beyond a stock block's | engine none, top none (whole DRC of T24 and of TK1) | E10, T24 sign-off |
+| flat timing of the routed chip | slack ≥ 0 in both modes at SS, TT, FF | setup +3.4 ps at SS, hold +2.0 ps at FF | `make flat-timing-routed`, `runs/flat_timing_2.rst` |
+| mutants | 26 of 30, 14 of 20 in control logic | engine 29 and 20, top 29 and 20 | E10, T24 sign-off |
+| coverage, top | 90% of lines and branches | 100% and 99.8% | T24 sign-off |
+| coverage | 90% of lines and branches | engine 100% and 99.6% | E10 sign-off |
+| engine power in the workload | none set | 271 mW, of which 222 mW in the SRAMs | E10 sign-off |
+
+The size target is missed on purpose: eight lanes an engine are kept
+because the throughput target needs them and the 156 macros follow them,
+and the excess over the planned 44,000 cells an engine is registers
+outside the lanes (10,159 of the engine's 21,729 flops).
+
+### Kit-update ECO
+
+| target | required | measured | run |
+|---|---|---|---|
+| banned cells left | none | none at either level | EK1, TK1, `make eco-changes-*` |
+| changed standard cells | ≤ 8% | engine 0 of 85,927, top 7 of 62,169 (0.01%) | `make eco-changes-*` |
+| outlines, pins, macros | unchanged | unchanged at both levels | `make eco-changes-*`, sign-off frozen at the top |
+| setup at SS on the new RC | slack ≥ 0 | engine +12.95 ps, top +3.4 ps | ECO sign-off |
+| hold at FF on the new RC | slack ≥ 0 | engine +4.86 ps, top +2.2 ps | ECO sign-off |
 
 ## Status
 
-Closed: the specification, interface and review table (`doc/`), the
-reference model and testbench (twelve runs, line and branch coverage over
-90%, mutants at the bars), both levels synthesized, placed, clock trees
-built, routed, taken through a timing ECO and streamed to GDS at full size,
-hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), scan
-chains and their shift simulation at both levels, equivalence of the last
-netlists with the RTL, flat timing of the routed chip
-(`runs/flat_timing_1.rst`) and the engine's static IR drop.
+Closed in this release:
+- Both levels are held at their freeze outlines (engine 194.184 × 122.040
+  µm, top 441.450 × 404.460 µm) by `core_size`, and `make check-floorplan-*`
+  fails any other die.
+- The engine signs off whole (run E10, SIGNOFF PASS), the register
+  comparison with the RTL included, with no `[[retimed]]` entry.
+- The flow extracts the cut layers at the kit's resistance, as sign-off
+  does. The edge reset synchronizers are cleared from a core synchronizer
+  fenced beside `rst_n`, so no recovery path from the port crosses the die
+  (+227 ps at SS).
+- Scan stitching puts the top's own segment of each chain after the
+  engines, and equivalence and the RTL comparison pass at the top with
+  nothing beyond `[[inserted]]` on the scan ports. Scan shift passes on the
+  routed netlists of both levels.
+- The GDS merge draws the layout-less macros' supply pins, which removed
+  the top's M4.W.3 markers; the top ECO's whole DRC passes (run TK1).
+- Flat timing of the routed chip passes in both modes at SS, TT and FF
+  against the top's own register mean, as the port budgets count.
+- The kit-update ECO: `make kit`, `make eco`, the ECO sign-off
+  configurations and `make eco-changes-*`, which also fails on a broken
+  input. The engine needs no change and the top changes 7 cells.
+- Mutant survivors: engine 4 is caught by a refill-pace check; engine 21
+  and top 18 change no output (`x > 255` ignores bit 2, and every sector
+  boundary 120·k is even), and the command's own proof of that timed out.
 
-The engine's whole sign-off run on its routed layout (run E9) passed every
-check but the register comparison with the RTL, which a later run with the
-lanes' packed shift fields under `[[retimed]]` passes. Its figures: setup
-+14.6 ps at SS, hold +4.9 ps at FF, IR drop 0.40%, no DRC or router
-violations, LVS clean, mutants 93% (28 of 30), lines 100% and branches 99.6%.
+Open, each with its figure in `signoff/pending`:
+- The top's static IR drop is 17.95% on VDD and 16.77% on VSS (2.4%
+  allowed), at points inside two engines, now that sign-off loads the whole
+  die's 1.67 W onto the top's grid. The average drop is 0.2%. The cause is
+  not yet traced, and `make check-ir-sum` fails with it. The same holds for
+  the ECO layout.
+- The engine's ECO layout is the frozen one byte for byte, and sign-off's
+  frozen comparison refuses it as its own start (a `tool:` row);
+  `make eco-changes-engine` stands in.
+- The regionizer capture window keeps only +3.2 ps of setup at SS and
+  +6.3 ps of hold at FF, short of the 15 ps that the plan leaves the ECO.
+  Only a shorter insertion delay at both levels would widen it
+  (`runs/top_capture_window_1.rst`); the ECO still closes it.
 
-Open at the top, each with its figure in `signoff/pending`:
-- setup at SS misses by 0.9 ps at five regionizer capture flops, because
-  the flow's extraction leaves vias without resistance (runs T22 and T23 in
-  `runs/top_route_2.rst`);
-- 5,344 sampled DRC markers of rule M4.W.3 (M4 vertical width), not yet
-  traced to their wires;
-- equivalence and the RTL comparison see the engines' scan inputs as
-  rewired, which the sign-off configuration cannot list because
-  `[[inserted]]` names ports only (a `tool:` row); `make eqcheck-top` stands
-  in and proves the routed top equal to the RTL;
-- the levels check wants a whole passing engine run on the same GDS, and the
-  record check a recorded top run;
-- the kit-update ECO has not started.
+The whole sign-off runs of this release were made with `--record`, and
+`runs/signoff.csv` holds their figures: engine E10 (PASS), top T24 (28
+checks passed, ir failed), engine ECO EK1 (27 passed, 2 open), top ECO
+TK1 (28 passed, ir failed, levels open through EK1). A single
+`make signoff` from an empty build folder was not run end to end in this
+release; each level's build and sign-off was run on its own.
 
-The flat timing of the routed chip meets every register-to-register path;
-its `clk` port paths differ from the top's own timing because flat timing
-picks an engine register as the port reference (`runs/flat_timing_1.rst`).
-
-RTL freeze: the RTL is frozen at commit c94f5a5. A later RTL change needs a
-reason from a report, a review finding or a failing test. The outlines at
-freeze are 194.184 × 122.040 µm for the engine and 441.450 × 404.460 µm for
-the top (die, runs E9 and T22).
+RTL freeze is at commit c94f5a5. Two RTL changes came later, each for a
+report: the lanes' shift fields are written by element, so that the
+register comparison pairs them by name, and the reset distribution of
+DR-20 in the review table.
 
 ## Using the repository
 
@@ -89,10 +128,12 @@ where it is installed (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks, coverage and mutants, the flow through routing and the timing ECO at both levels, early sign-off, floorplan and scan checks, equivalence |
-| `make engine`, `make top` | a level from synthesis to GDS and hand-off views |
-| `make signoff` | both levels, then `signoff run` on each and the project's own checks |
-| `make checks` | the project's own checks of targets the sign-off command does not measure |
-| `make flat-timing-routed` | flat timing of the routed chip from the hand-off views |
+| `make engine`, `make top` | a level from synthesis to the routed layout and hand-off views (`make gds-engine`, `make gds-top` for the GDS) |
+| `make kit`, `make eco` | the updated kit copy and the kit-update ECO of both frozen levels, with views and GDS |
+| `make signoff` | every level and the ECO, `signoff run` on all four configurations, then the project's own checks |
+| `make checks` | floorplan and scan targets, scan shift, targets, routed flat timing, the IR sum and the four-state reset run |
+| `make check-faults` | each of the project's own checks on a broken input, where it must fail |
+| `make equivalence-engine`, `make equivalence-top` | the last netlist of a level against its RTL |
 | `tests/run_bench.sh` | every bench run in the simulator, with a pass and fail count |
 
 `build/` is a scratch folder. Every file in it is rebuilt from the
@@ -100,9 +141,11 @@ repository.
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and
-  the derivation of sizes and margins.
+- `doc/specification.rst`: the specification, with floorplan, clocking,
+  the kit update and the derivation of sizes and margins.
 - `doc/interface.rst`: ports, registers and protocols, enough to verify from.
+- `doc/integration.rst`: views, pins, clocks, power and scan for whoever
+  places the block in a chip.
 - `doc/design_review.rst`: findings of the plan's review and their tests.
 - `runs/README.rst`: the table of runs and a record of each that decided
   something.
