@@ -20,7 +20,7 @@ The design is **not signed off**: `signoff/pending` holds five rows. The
 engine signs off (`SIGNOFF PASS`, run E10). The top's whole run (T24)
 passes every check but the static IR drop, and its ECO build (TK1) the
 same; the engine's ECO build (EK1) passes every check but the frozen
-comparison, which the command refuses for a layout that the ECO left
+comparison and the goal that rests on it, which the command refuses for a layout that the ECO left
 unchanged (a `tool:` row). `make ci` passed in a clean clone on commit
 b0e7777.
 
