@@ -423,7 +423,7 @@ check-ir-sum-fault:
 
 SIGNOFF_CI := $(BUILD)/signoff_ci
 
-.PHONY: ci ci-function ci-early ci-checks signoff
+.PHONY: ci ci-function ci-early ci-checks signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 
 ci: ci-function ci-flow ci-early ci-checks equivalence-engine equivalence-top
 	@echo "ci: all steps passed"
@@ -440,14 +440,23 @@ ci-checks: ci-flow
 	$(MAKE) check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top
 
 # Every level and the ECO, each signed off, then the project's own checks
-# on the routed layouts. The engine's runs come first, because the
-# levels check of the top reads them.
-signoff: engine top gds-engine gds-top eco
-	signoff run signoff/puppi_engine.toml -j $(THREADS)
-	signoff run signoff/puppi_top.toml -j $(THREADS)
-	signoff run signoff/puppi_engine_eco.toml -j $(THREADS)
-	signoff run signoff/puppi_top_eco.toml -j $(THREADS)
+# on the routed layouts. Each top's run waits for its engine's run, which
+# its levels check reads, so make -j2 signs off the engine and its ECO side
+# by side and then the two tops.
+signoff: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 	$(MAKE) checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
+
+signoff-engine: engine gds-engine
+	signoff run signoff/puppi_engine.toml -j $(THREADS)
+
+signoff-top: signoff-engine top gds-top
+	signoff run signoff/puppi_top.toml -j $(THREADS)
+
+signoff-engine-eco: eco-engine
+	signoff run signoff/puppi_engine_eco.toml -j $(THREADS)
+
+signoff-top-eco: signoff-engine-eco eco-top
+	signoff run signoff/puppi_top_eco.toml -j $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Equivalence with the RTL
