@@ -441,22 +441,25 @@ ci-checks: ci-flow
 
 # Every level and the ECO, each signed off, then the project's own checks
 # on the routed layouts. Each top's run waits for its engine's run, which
-# its levels check reads, so make -j2 signs off the engine and its ECO side
-# by side and then the two tops.
+# its levels check reads. The engine's ECO waits for the frozen engine too,
+# so that with make -j2 no two runs end together and write the record
+# (SIGNOFF_FLAGS=--record) at once.
+SIGNOFF_FLAGS ?=
+
 signoff: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 	$(MAKE) checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
 
 signoff-engine: engine gds-engine
-	signoff run signoff/puppi_engine.toml -j $(THREADS)
+	signoff run signoff/puppi_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-engine top gds-top
-	signoff run signoff/puppi_top.toml -j $(THREADS)
+	signoff run signoff/puppi_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-engine-eco: eco-engine
-	signoff run signoff/puppi_engine_eco.toml -j $(THREADS)
+signoff-engine-eco: signoff-engine eco-engine
+	signoff run signoff/puppi_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: signoff-engine-eco eco-top
-	signoff run signoff/puppi_top_eco.toml -j $(THREADS)
+	signoff run signoff/puppi_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Equivalence with the RTL
