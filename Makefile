@@ -286,7 +286,7 @@ eco-changes-fault: $(KIT)/banned_cells.tcl
 
 CHECK_ODB ?= 3_place
 CHECK_DEF ?= placed
-BENCH_LOG ?= build/tb/test_workload.log
+BENCH_LOG ?= $(BUILD)/tb/test_workload.log
 SIGNOFF_REPORTS ?= build/signoff
 FAULTS := $(BUILD)/faults
 
@@ -350,8 +350,12 @@ check-scan-top:
 	$(call write_netlist,top)
 	BUILD_DIR=$(BUILD) THREADS=$(THREADS) SCAN_STAGE=$(CHECK_ODB) tools/scan_shift.sh top
 
-check-targets:
+check-targets: $(BENCH_LOG)
 	python3 scripts/check_targets.py --build $(BUILD) --stage $(CHECK_DEF) --bench-log $(BENCH_LOG)
+
+# Workload run of the bench, whose figures the targets script reads
+$(BUILD)/tb/test_workload.log: $(TOP_RTL) $(wildcard tb/*.sv model/*.sv) designs/puppi_top.json tests/run_bench.sh
+	BUILD_DIR=$(BUILD)/tb THREADS=$(THREADS) tests/run_bench.sh workload || { rm -f $@; exit 1; }
 
 flat-timing:
 	@mkdir -p $(BUILD)/flat
