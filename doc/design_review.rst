@@ -219,3 +219,16 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        into ``scan_out[k]``.
      - ``make check-scan-top`` (chain order and shift), sign-off equiv and rtl
        at the top
+   * - DR-22
+     - The engine's abstract gave each supply net 23 whole M6 stripes. The
+       top's IR analysis draws a hardened block's current at the middle of
+       each pin shape, so each engine's 387 mA ran along 0.288 µm stripes to
+       their middles, and the top's drop was 17.95% against its 2.4% share
+       (run T24).
+     - high
+     - The abstract writes each supply stripe as pieces centred on the
+       engine's own M5 straps of that net, which take the current in the
+       engine. The pieces overlap by more than a top M7 strap, so the top's
+       via arrays are unchanged.
+     - top sign-off ir and ``make check-ir-sum`` (run T25 onward),
+       ``runs/top_ir_1.rst``

@@ -456,7 +456,10 @@ its supply pins on M6. The M5 straps are 0.216 µm wide, the width that takes
 the kit's bar via to M4. Each register file draws about 12.6 mA in the
 workload, so the banks get M5 pairs every 1.08 µm joined to their M4
 stripes and to M6, and every row end beside a macro gets two strap pairs
-for the clock buffers that stand there.
+for the clock buffers that stand there. The engine's abstract gives each
+M6 supply stripe as overlapping pieces, one centred on each M5 strap of its
+net, because the top's IR analysis draws a block's current at the middle of
+each pin shape (DR-22).
 
 The top is 441.450 µm wide and 404.460 µm high, as fixed at RTL freeze. The engines stand in two
 columns of three, sectors 0, 1 and 2 down the west column and 3, 4 and 5 up
