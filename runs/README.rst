@@ -13,6 +13,9 @@ router's count. Runs E1 to T3 were made from the working tree on commit
 8f93ab1, E5 to T11 on commit 01f409a, and E8 to T22 on the working
 trees between commits ea85bf2 and b42ee39, each with the RTL of its day.
 E10 and T24 were made from the working tree that became commit 4ea7381.
+E11, T25, EK2 and TK2 are one ``make -j2 signoff`` from an empty build
+folder on commit c739cdb. Their DEFs are those of E10, T24, EK1 and TK1
+byte for byte, and only the engine's abstract differs (DR-22).
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -57,6 +60,10 @@ overflow of T8 to T22 was not read off.
    T24   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   edge resets, scan after engines
    EK1   engine kit ECO    +12.6    0        +4.8      n/a      0     17,366 (75%)    kit update, no change needed
    TK1   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   kit update, 7 cells changed
+   E11   engine routing    +14.3    0        +5.0      n/a      0     17,366 (75%)    E10 again, supply pins in pieces
+   T25   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   T24 again, on E11's abstract
+   EK2   engine kit ECO    +12.6    0        +4.8      n/a      0     17,366 (75%)    kit update of E11
+   TK2   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   kit update of T25
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -88,10 +95,15 @@ Records
   layer.
 - ``eco_1.rst``: the kit-update ECO on the frozen engine and top, runs
   EK1 and TK1.
+- ``top_ir_1.rst``: the top's static IR drop, traced to the engine's
+  abstract, runs T24 and T25.
+- ``signoff_1.rst``: the sign-off of release 1.0, runs E11, T25, EK2 and
+  TK2, with excerpts of their reports.
 
 Pictures
 --------
 
 ``puppi_engine.png`` and ``puppi_top.png`` show the routed levels of
-runs E10 and T24 without the power grid. You rebuild them with
+runs E10 and T24 without the power grid, which are also the layouts of
+E11 and T25. You rebuild them with
 ``make pictures``.

@@ -63,6 +63,18 @@ no macro, pin or outline moved. Both ECO GDS files carry no DRC class
 beyond a stock block's at the engine (sign-off of EK1); the top's
 figures are in the README with the run that made them.
 
+Release 1.0
+-----------
+
+The ``make signoff`` run of release 1.0 on commit c739cdb rebuilt both
+ECO builds as EK2 and TK2, on the frozen layouts of E11 and T25. Their
+DEFs are those of EK1 and TK1 byte for byte, and so are the flow's
+figures in the table above. Their sign-off passes every check but three.
+The engine's frozen comparison and its goal on the changed share stay
+open as before. The top's levels check is open because it reads the
+engine's ECO run, which is open. The top's IR drop on the ECO layout is
+1.61% on VDD and 1.68% on VSS, as on T25 (DR-22).
+
 Not checked
 -----------
 

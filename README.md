@@ -12,17 +12,22 @@ macros each (156 in all).
 
 ![Routed top level](runs/puppi_top.png)
 
-This is release 1.0. Its figures come from commit b0e7777, the flow
-of runs E10 (engine) and T24 (top) and their kit-update ECO builds, all
-recorded in `runs/`.
+This is release 1.0. Its figures come from one `make -j2 signoff` run from
+an empty build folder on commit c739cdb: runs E11 (engine) and T25 (top)
+and their kit-update ECO builds EK2 and TK2, all recorded in `runs/`.
+Their layouts are those of runs E10, T24, EK1 and TK1 byte for byte, and
+only the engine's abstract changed (DR-22).
 
-The design is **not signed off**: `signoff/pending` holds five rows. The
-engine signs off (`SIGNOFF PASS`, run E10). The top's whole run (T24)
-passes every check but the static IR drop, and its ECO build (TK1) the
-same; the engine's ECO build (EK1) passes every check but the frozen
-comparison and the goal that rests on it, which the command refuses for a layout that the ECO left
-unchanged (a `tool:` row). `make ci` passed in a clean clone on commit
-b0e7777.
+The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E11) and
+at `puppi_top` (T25), and every one of the project's own checks passes.
+The kit-update ECO is **not signed off**, because `signoff/pending` holds
+two rows. The engine's ECO build (EK2) passes every check but the frozen
+comparison and the goal that rests on it, which the command refuses for a
+layout that the ECO left unchanged (`tool:` rows, with
+`make eco-changes-engine` standing in). The top's ECO build (TK2) passes
+every check but levels, which stays open while the engine's ECO run is
+open. `make ci` passed in a clean clone on commit 1e664e1, which holds the
+same code and flow as c739cdb.
 
 ## Targets and results
 
@@ -32,23 +37,23 @@ extracts the layout as sign-off does.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 21 ps uncertainty | slack ≥ 0 | engine +14.6 ps, top +3.2 ps | E10, T24 sign-off |
-| hold at SS, TT and FF, 8 ps uncertainty | slack ≥ 0 | engine +4.9 ps, top +2.0 ps | E10, T24 sign-off |
-| regionizer input window (capture flops) | setup and hold ≥ 0 | +3.2 ps setup at SS, +6.3 ps hold at FF | T24 sign-off, `runs/top_capture_window_1.rst` |
+| core clock, setup at SS with 5% OCV, 21 ps uncertainty | slack ≥ 0 | engine +14.6 ps, top +3.2 ps | E11, T25 sign-off |
+| hold at SS, TT and FF, 8 ps uncertainty | slack ≥ 0 | engine +4.9 ps, top +2.0 ps | E11, T25 sign-off |
+| regionizer input window (capture flops) | setup and hold ≥ 0 | +3.2 ps setup at SS, +6.3 ps hold at FF | T25 sign-off, `runs/top_capture_window_1.rst` |
 | throughput | one event per 648 cycles | 648 | bench `workload`, `make check-targets` |
 | latency, last input to last output | ≤ 720 cycles | 702 | bench `workload` |
-| SLVT share | ≤ 35% of cells | engine 1.5%, top 6.0%, chip 2.0% | E10, T24, `make check-targets` |
-| size | about 290,000 cells and 156 macros placed | 446,459 cells (six engines of 68,995 and a top of 32,489) and 156 macros | E10, T24 sign-off size |
-| engine outline | about 1:1.6 at 62% start | 194.184 × 122.040 µm (1.59), 62% start, 75.4% routed | E10 |
-| top outline and channels | rectangle, channels ≤ 12 µm | 441.450 × 404.460 µm, channels 11.976 and 11.928 µm | T24 |
-| layers | engine M1 to M6, top to M7, M8 and M9 power | engine signals M2 to M6, top M2 to M7 | E10, T24, `make check-floorplan-*` |
-| static IR drop | 0.6% engine, 2.4% top, 3% summed | engine 0.40%, top 17.95% (open), summed not met | E10, T24 sign-off, `make check-ir-sum` |
-| DRC | no class beyond a stock block's | engine none, top none (whole DRC of T24 and of TK1) | E10, T24 sign-off |
-| flat timing of the routed chip | slack ≥ 0 in both modes at SS, TT, FF | setup +3.4 ps at SS, hold +2.0 ps at FF | `make flat-timing-routed`, `runs/flat_timing_2.rst` |
-| mutants | 26 of 30, 14 of 20 in control logic | engine 29 and 20, top 29 and 20 | E10, T24 sign-off |
-| coverage, top | 90% of lines and branches | 100% and 99.8% | T24 sign-off |
-| coverage | 90% of lines and branches | engine 100% and 99.6% | E10 sign-off |
-| engine power in the workload | none set | 271 mW, of which 222 mW in the SRAMs | E10 sign-off |
+| SLVT share | ≤ 35% of cells | engine 1.5%, top 6.0%, chip 2.0% | E11, T25, `make check-targets` |
+| size | about 290,000 cells and 156 macros placed | 446,459 cells (six engines of 68,995 and a top of 32,489) and 156 macros | E11, T25 sign-off size |
+| engine outline | about 1:1.6 at 62% start | 194.184 × 122.040 µm (1.59), 62% start, 75.4% routed | E11 |
+| top outline and channels | rectangle, channels ≤ 12 µm | 441.450 × 404.460 µm, channels 11.976 and 11.928 µm | T25 |
+| layers | engine M1 to M6, top to M7, M8 and M9 power | engine signals M2 to M6, top M2 to M7 | E11, T25, `make check-floorplan-*` |
+| static IR drop | 0.6% engine, 2.4% top, 3% summed | engine 0.40%, top 1.68%, summed 2.05% (VSS) | E11, T25 sign-off, `make check-ir-sum`, `runs/top_ir_1.rst` |
+| DRC | no class beyond a stock block's | engine none, top none | E11, T25, EK2 and TK2 sign-off |
+| flat timing of the routed chip | slack ≥ 0 in both modes at SS, TT, FF | setup +3.4 ps at SS, hold +2.0 ps at FF | E11 with T25, `make flat-timing-routed`, `runs/flat_timing_2.rst` |
+| mutants | 26 of 30, 14 of 20 in control logic | engine 29 and 20, top 29 and 20 | E11, T25 sign-off |
+| coverage, top | 90% of lines and branches | 100% and 99.8% | T25 sign-off |
+| coverage | 90% of lines and branches | engine 100% and 99.6% | E11 sign-off |
+| engine power in the workload | none set | 271 mW, of which 222 mW in the SRAMs | E11 sign-off |
 
 The size target is missed on purpose: eight lanes an engine are kept
 because the throughput target needs them and the 156 macros follow them,
@@ -59,20 +64,30 @@ outside the lanes (10,159 of the engine's 21,729 flops).
 
 | target | required | measured | run |
 |---|---|---|---|
-| banned cells left | none | none at either level | EK1, TK1, `make eco-changes-*` |
+| banned cells left | none | none at either level | EK2, TK2, `make eco-changes-*` |
 | changed standard cells | ≤ 8% | engine 0 of 85,927, top 7 of 62,169 (0.01%) | `make eco-changes-*` |
 | outlines, pins, macros | unchanged | unchanged at both levels | `make eco-changes-*`, sign-off frozen at the top |
-| setup at SS on the new RC | slack ≥ 0 | engine +12.95 ps, top +3.4 ps | ECO sign-off |
-| hold at FF on the new RC | slack ≥ 0 | engine +4.86 ps, top +2.2 ps | ECO sign-off |
+| setup at SS on the new RC | slack ≥ 0 | engine +12.95 ps, top +3.4 ps | EK2, TK2 sign-off |
+| hold at FF on the new RC | slack ≥ 0 | engine +4.86 ps, top +2.2 ps | EK2, TK2 sign-off |
 
 ## Status
 
 Closed in this release:
+- One `make -j2 signoff` from an empty build folder builds both levels and
+  the ECO, signs off all four configurations with `--record` and runs the
+  project's own checks (about two hours). `runs/signoff_1.rst` holds
+  excerpts of its reports.
 - Both levels are held at their freeze outlines (engine 194.184 × 122.040
   µm, top 441.450 × 404.460 µm) by `core_size`, and `make check-floorplan-*`
   fails any other die.
-- The engine signs off whole (run E10, SIGNOFF PASS), the register
-  comparison with the RTL included, with no `[[retimed]]` entry.
+- The engine and the top sign off whole (runs E11 and T25, SIGNOFF PASS),
+  the register comparison with the RTL included, with no `[[retimed]]`
+  entry.
+- The top's static IR drop is 1.68% (2.4% allowed), and the summed drop
+  2.05% (3% allowed). Run T24 read 17.95%, because the analysis drew each
+  engine's current at the middle of its whole M6 stripes; the engine's
+  abstract now gives its supply pins in pieces centred on its own straps
+  (DR-22, `runs/top_ir_1.rst`).
 - The flow extracts the cut layers at the kit's resistance, as sign-off
   does. The edge reset synchronizers are cleared from a core synchronizer
   fenced beside `rst_n`, so no recovery path from the port crosses the die
@@ -82,7 +97,8 @@ Closed in this release:
   nothing beyond `[[inserted]]` on the scan ports. Scan shift passes on the
   routed netlists of both levels.
 - The GDS merge draws the layout-less macros' supply pins, which removed
-  the top's M4.W.3 markers; the top ECO's whole DRC passes (run TK1).
+  the top's M4.W.3 markers. Whole DRC passes at both levels and both ECO
+  builds.
 - Flat timing of the routed chip passes in both modes at SS, TT and FF
   against the top's own register mean, as the port budgets count.
 - The kit-update ECO: `make kit`, `make eco`, the ECO sign-off
@@ -92,26 +108,18 @@ Closed in this release:
   and top 18 change no output (`x > 255` ignores bit 2, and every sector
   boundary 120·k is even), and the command's own proof of that timed out.
 
-Open, each with its figure in `signoff/pending`:
-- The top's static IR drop is 17.95% on VDD and 16.77% on VSS (2.4%
-  allowed), at points inside two engines, now that sign-off loads the whole
-  die's 1.67 W onto the top's grid. The average drop is 0.2%. The cause is
-  not yet traced, and `make check-ir-sum` fails with it. The same holds for
-  the ECO layout.
+Open, each with its reason in `signoff/pending`:
 - The engine's ECO layout is the frozen one byte for byte, and sign-off's
-  frozen comparison refuses it as its own start (a `tool:` row);
-  `make eco-changes-engine` stands in.
+  frozen comparison refuses it as its own start, so its goal on the
+  changed share has no figure (two `tool:` rows). `make eco-changes-engine`
+  stands in and passes (0 of 85,927 cells changed). The top's ECO is open
+  only through the levels check that reads this run.
 - The regionizer capture window keeps only +3.2 ps of setup at SS and
   +6.3 ps of hold at FF, short of the 15 ps that the plan leaves the ECO.
   Only a shorter insertion delay at both levels would widen it
   (`runs/top_capture_window_1.rst`); the ECO still closes it.
-
-The whole sign-off runs of this release were made with `--record`, and
-`runs/signoff.csv` holds their figures: engine E10 (PASS), top T24 (28
-checks passed, ir failed), engine ECO EK1 (27 passed, 2 open), top ECO
-TK1 (28 passed, ir failed, levels open through EK1). A single
-`make signoff` from an empty build folder was not run end to end in this
-release; each level's build and sign-off was run on its own.
+- The `--release` runs were not made, because the engine's ECO run is
+  open.
 
 RTL freeze is at commit c94f5a5. Two RTL changes came later, each for a
 report: the lanes' shift fields are written by element, so that the
@@ -130,7 +138,7 @@ where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make ci` | the test command: function checks, coverage and mutants, the flow through routing and the timing ECO at both levels, early sign-off, floorplan and scan checks, equivalence |
 | `make engine`, `make top` | a level from synthesis to the routed layout and hand-off views (`make gds-engine`, `make gds-top` for the GDS) |
 | `make kit`, `make eco` | the updated kit copy and the kit-update ECO of both frozen levels, with views and GDS |
-| `make signoff` | every level and the ECO, `signoff run` on all four configurations, then the project's own checks |
+| `make -j2 signoff` | every level and the ECO, `signoff run` on all four configurations (`SIGNOFF_FLAGS=--record` to record), then the project's own checks |
 | `make checks` | floorplan and scan targets, scan shift, targets, routed flat timing, the IR sum and the four-state reset run |
 | `make check-faults` | each of the project's own checks on a broken input, where it must fail |
 | `make equivalence-engine`, `make equivalence-top` | the last netlist of a level against its RTL |
