@@ -27,7 +27,7 @@ layout that the ECO left unchanged (`tool:` rows, with
 `make eco-changes-engine` standing in). The top's ECO build (TK2) passes
 every check but levels, which stays open while the engine's ECO run is
 open. `make ci` passed in a clean clone on commit 1e664e1, which holds the
-same code and flow as c739cdb.
+same code and flow as c739cdb, and again on d8e7393.
 
 ## Targets and results
 
