@@ -379,11 +379,11 @@ flat-timing-routed:
 # Four-state run in which no control output may stay unknown after reset
 .PHONY: reset-x reset-x-fault
 reset-x:
-	BUILD_DIR=$(BUILD)/tb/reset_x tools/poppy_reset_x.sh
+	BUILD_DIR=$(BUILD)/tb/reset_x tools/reset_x.sh
 
 reset-x-fault:
 	@mkdir -p $(FAULTS)
-	@$(call expect_failure,BUILD_DIR=$(BUILD)/tb/reset_x tools/poppy_reset_x.sh --broken,$(FAULTS)/reset_x.log,FAIL reset_x)
+	@$(call expect_failure,BUILD_DIR=$(BUILD)/tb/reset_x tools/reset_x.sh --broken,$(FAULTS)/reset_x.log,FAIL reset_x)
 
 check-ir-sum:
 	python3 scripts/check_ir_sum.py --engine $(SIGNOFF_REPORTS)/puppi_engine/report.json \
