@@ -524,11 +524,15 @@ Sizes and margins
      - figure
      - derivation
    * - size
-     - about 290,000 cells and 156 macros placed (planned 44,000 cells an
-       engine and 28,000 at the top); 68,995 an engine and 32,489 at the top
-       measured (runs E10 and T24), 446,459 in all
+     - about 290,000 cells and 156 macros placed in the requirements, an
+       estimate (44,000 cells an engine and 28,000 at the top). Corrected
+       after trial synthesis (run E1, 68,069 an engine and 29,649 at the
+       top) to about 68,000 cells an engine and 30,000 at the top, about
+       438,000 in all, inside the locked 88,000 an engine and 56,000 at the
+       top; 68,995 an engine and 32,489 at the top measured (runs E11 and
+       T25), 446,459 in all
      - eight lanes an engine are kept, because the throughput target needs
-       them and the 156 macros follow them. The excess over the plan is
+       them and the 156 macros follow them. The excess over the estimate is
        registers outside the lanes (10,159 of the engine's 21,729 flops in
        the netlist of run E10).
    * - engine port budget

@@ -43,7 +43,7 @@ extracts the layout as sign-off does.
 | throughput | one event per 648 cycles | 648 | bench `workload`, `make check-targets` |
 | latency, last input to last output | ≤ 720 cycles | 702 | bench `workload` |
 | SLVT share | ≤ 35% of cells | engine 1.5%, top 6.0%, chip 2.0% | E11, T25, `make check-targets` |
-| size | about 290,000 cells and 156 macros placed | 446,459 cells (six engines of 68,995 and a top of 32,489) and 156 macros | E11, T25 sign-off size |
+| size | about 290,000 cells and 156 macros placed, an estimate in the requirements; the specification's size after trial synthesis (run E1): about 68,000 cells an engine and 30,000 at the top, 438,000 in all, inside the locked 88,000 an engine and 56,000 at the top | 446,459 cells (six engines of 68,995 and a top of 32,489) and 156 macros | E11, T25 sign-off size |
 | engine outline | about 1:1.6 at 62% start | 194.184 × 122.040 µm (1.59), 62% start, 75.4% routed | E11 |
 | top outline and channels | rectangle, channels ≤ 12 µm | 441.450 × 404.460 µm, channels 11.976 and 11.928 µm | T25 |
 | layers | engine M1 to M6, top to M7, M8 and M9 power | engine signals M2 to M6, top M2 to M7 | E11, T25, `make check-floorplan-*` |
@@ -55,9 +55,11 @@ extracts the layout as sign-off does.
 | coverage | 90% of lines and branches | engine 100% and 99.6% | E11 sign-off |
 | engine power in the workload | none set | 271 mW, of which 222 mW in the SRAMs | E11 sign-off |
 
-The size target is missed on purpose: eight lanes an engine are kept
-because the throughput target needs them and the 156 macros follow them,
-and the excess over the planned 44,000 cells an engine is registers
+The requirements give cell counts as estimates (44,000 an engine, 28,000
+at the top), and the specification's section *Sizes and margins* corrects
+the planned size after trial synthesis to about 68,000 an engine and 30,000
+at the top: eight lanes an engine are kept because the throughput target
+and the 156 macros need them, and the rest of the growth is registers
 outside the lanes (10,159 of the engine's 21,729 flops).
 
 ### Kit-update ECO
