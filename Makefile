@@ -145,8 +145,9 @@ $(BUILD)/top/final.gds: $(BUILD)/top/6_final.odb $(BUILD)/engine/final.gds flow/
 	  -rd allow_empty="fake.*" 2>&1 | tee $(@D)/stream.log
 
 # Pictures of the routed levels
-runs/puppi_engine.png: $(BUILD)/engine/6_final.odb flow/scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/engine/final.def PICTURE_WIDTH=640 PICTURE_PNG=$@ $(OPENROAD) flow/scripts/picture.tcl
+# The engine is drawn as its floorplan, with the macros outlined and named
+runs/puppi_engine.png: $(BUILD)/engine/6_final.odb flow/scripts/picture.py
+	klayout -zz -r flow/scripts/picture.py -rd def_path=$(BUILD)/engine/final.def -rd width=900 -rd png=$@
 
 runs/puppi_top.png: $(BUILD)/top/6_final.odb flow/scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/top/final.def PICTURE_LEFS=$(BUILD)/engine/puppi_engine.lef PICTURE_WIDTH=800 PICTURE_PNG=$@ \
