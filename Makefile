@@ -319,7 +319,7 @@ flat_timing_modes = status=0; \
       log=$(1)/$${mode}_$$corner.log; \
       $(call flat_timing,$$mode,$$corner,FLAT_REPORTS=$(1)) > $$log 2>&1 || status=1; \
       grep -q "^flat: PASS" $$log || status=1; \
-      grep -E "^flat: (PASS|FAIL)|ports count from|offset|unannotated" $$log || echo "flat: FAIL $$mode $$corner gave no verdict, see $$log"; \
+      grep -E "^flat: (PASS|FAIL)|ports count from|offset|capture flops|unannotated" $$log || echo "flat: FAIL $$mode $$corner gave no verdict, see $$log"; \
     done; \
   done; \
   if [ $$status -eq 0 ]; then echo "flat: PASS both modes at $(CORNERS)"; else echo "flat: FAIL, logs in $(1)"; fi; \
@@ -334,7 +334,8 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed 
 .PHONY: flat-timing-fault check-ir-sum-fault
 
 checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum reset-x
-check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault eco-changes-fault reset-x-fault
+check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault eco-changes-fault reset-x-fault \
+  flat-references-fault
 
 check-floorplan-engine:
 	$(call check_floorplan,engine,$(BUILD)/engine/$(CHECK_DEF).def)
@@ -376,6 +377,45 @@ flat-timing-routed: FLAT_PROPAGATED = 1
 flat-timing-routed:
 	@mkdir -p $(BUILD)/flat_routed
 	$(call flat_timing_modes,$(BUILD)/flat_routed)
+
+# The ECO chip: the ECO engine inside the ECO top, on the updated
+# extraction. Its ports must count from the same reference register as
+# the frozen chip's, so each session's reference is compared with the
+# frozen run's log, which must exist.
+.PHONY: flat-timing-eco
+flat-timing-eco: FLAT_TOP_NETLIST = $(BUILD)/top_eco/puppi_top.v
+flat-timing-eco: FLAT_ENGINE_NETLIST = $(BUILD)/engine_eco/puppi_engine.v
+flat-timing-eco: FLAT_TOP_SPEF = $(BUILD)/top_eco/puppi_top_$$corner.spef
+flat-timing-eco: FLAT_ENGINE_SPEF = $(BUILD)/engine_eco/puppi_engine_$$corner.spef
+flat-timing-eco: FLAT_PROPAGATED = 1
+flat-timing-eco:
+	@mkdir -p $(BUILD)/flat_eco
+	$(call flat_timing_modes,$(BUILD)/flat_eco)
+	@$(call flat_references,$(BUILD)/flat_eco,$(BUILD)/flat_routed)
+
+# Compare the port reference registers of each session in two folders
+flat_references = (status=0; count=0; \
+  for log in $(1)/*.log; do \
+    frozen=$(2)/$$(basename $$log); \
+    eco_refs=$$(grep -o "ports count from [^,]*" $$log); \
+    frozen_refs=$$(grep -o "ports count from [^,]*" $$frozen 2>/dev/null); \
+    if [ -z "$$eco_refs" ] || [ "$$eco_refs" != "$$frozen_refs" ]; then \
+      echo "flat: FAIL $$(basename $$log .log) references differ from $$frozen"; status=1; \
+    fi; \
+    count=$$((count + 1)); \
+  done; \
+  if [ $$count -ne 6 ]; then echo "flat: FAIL $$count sessions in $(1), expected 6"; status=1; fi; \
+  if [ $$status -eq 0 ]; then echo "flat: PASS all 6 sessions count from the references in $(2)"; fi; \
+  exit $$status)
+
+# One reference register renamed in a copy of the frozen chip's logs
+.PHONY: flat-references-fault
+flat-references-fault:
+	@mkdir -p $(FAULTS)/flat_frozen
+	cp $(BUILD)/flat_routed/*.log $(FAULTS)/flat_frozen/
+	sed -i '0,/ports count from /s//ports count from u_other./' $(FAULTS)/flat_frozen/func_SS.log
+	! cmp -s $(BUILD)/flat_routed/func_SS.log $(FAULTS)/flat_frozen/func_SS.log
+	@$(call expect_failure,$(call flat_references,$(BUILD)/flat_eco,$(FAULTS)/flat_frozen),$(FAULTS)/flat_references.log,flat: FAIL func_SS references differ)
 
 # Four-state run in which no control output may stay unknown after reset
 .PHONY: reset-x reset-x-fault
@@ -453,6 +493,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 	$(MAKE) checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
+	$(MAKE) flat-timing-eco CHECK_ODB=6_final CHECK_DEF=final
 
 signoff-engine: engine gds-engine
 	signoff run signoff/puppi_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -176,6 +176,28 @@ report_checks -path_delay max -format end -slack_max 0 -group_path_count 10000 \
 report_checks -path_delay min -format end -slack_max 0 -group_path_count 10000 \
   > $reports/${mode}_${corner}_hold_failing.txt
 
+# Report the regionizer capture flops on their own
+# Their window is the narrowest of the chip, so each run gives its slack
+# at both edges next to the chip's worst paths.
+set capture_cells [get_cells -quiet {u_ingress.g_link*.u_skid.capture_data* u_ingress.g_link*.u_skid.capture_valid*}]
+set capture_pins [get_pins -quiet -of_objects $capture_cells -filter "lib_pin_name == D"]
+if {[llength $capture_pins] == 0 || [llength $capture_pins] != [llength $capture_cells]} {
+  puts "flat: FAIL found [llength $capture_cells] capture flops with [llength $capture_pins] data pins"
+  exit 1
+}
+foreach {edge delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -to $capture_pins -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts "flat: FAIL no timed $edge path into the capture flops"
+    exit 1
+  }
+  dict set capture $edge [get_property $path slack]
+  dict set capture ${edge}_pin [get_full_name [get_property $path endpoint]]
+}
+puts [format "flat: capture flops (%d) at %s: setup %.1f ps at %s, hold %.1f ps at %s" \
+  [llength $capture_pins] $corner [dict get $capture setup] [dict get $capture setup_pin] \
+  [dict get $capture hold] [dict get $capture hold_pin]]
+
 puts "flat: worst setup path, $mode mode at $corner"
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
 puts "flat: worst hold path, $mode mode at $corner"
