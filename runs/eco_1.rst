@@ -75,6 +75,31 @@ open as before. The top's levels check is open because it reads the
 engine's ECO run, which is open. The top's IR drop on the ECO layout is
 1.61% on VDD and 1.68% on VSS, as on T25 (DR-22).
 
+Frozen comparison of the engine
+-------------------------------
+
+The engine's ECO configuration keeps its start (the frozen DEF), its kept
+items and its goal. Both starts that the command could read were tried on
+the layouts of release 1.0 (``signoff run signoff/puppi_engine_eco.toml
+--only frozen,goals``, the second with ``frozen.start`` pointed at the
+frozen database in a copy of the configuration that was not kept). The
+DEF start is refused because the ECO left the layout unchanged::
+
+   OPEN  frozen       0 of 1 items passed, 27 s
+           error run: frozen.start is the final layout itself
+
+The frozen database cannot serve either, because the command reads it
+with a database reader older than the router's::
+
+   ERROR frozen       0 of 1 items passed, 92 s
+           error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+With no frozen figures, the goal on the changed share has none either
+(``this run measured no figure cells_added``). Both rows stay in
+``signoff/pending`` as faults of the command (``tool:``), and
+``make eco-changes-engine`` stands in: 0 of 85,927 standard cells added,
+removed, resized or moved, and no macro, pin or outline moved.
+
 Not checked
 -----------
 
