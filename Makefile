@@ -489,17 +489,20 @@ ci-checks: ci-flow
 # its levels check reads. The engine's ECO waits for the frozen engine too,
 # so that with make -j2 no two runs end together and write the record
 # (SIGNOFF_FLAGS=--record) at once.
+# SIGNOFF_RELEASE=--release adds the release bars to the frozen levels
+# alone, because the ECO configurations keep open rows.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RELEASE ?=
 
 signoff: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 	$(MAKE) checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
 	$(MAKE) flat-timing-eco CHECK_ODB=6_final CHECK_DEF=final
 
 signoff-engine: engine gds-engine
-	signoff run signoff/puppi_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/puppi_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 
 signoff-top: signoff-engine top gds-top
-	signoff run signoff/puppi_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/puppi_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 
 signoff-engine-eco: signoff-engine eco-engine
 	signoff run signoff/puppi_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
