@@ -379,9 +379,10 @@ flat-timing-routed:
 	$(call flat_timing_modes,$(BUILD)/flat_routed)
 
 # The ECO chip: the ECO engine inside the ECO top, on the updated
-# extraction. Its ports must count from the same reference register as
-# the frozen chip's, so each session's reference is compared with the
-# frozen run's log, which must exist.
+# extraction. Its ports count from the top's register mean, as the frozen
+# chip's do. Each clock's reference must lie within 1 ps of that mean in
+# every session, and the frozen chip's reference arrival is printed beside
+# it from the frozen run's logs, which must exist.
 .PHONY: flat-timing-eco
 flat-timing-eco: FLAT_TOP_NETLIST = $(BUILD)/top_eco/puppi_top.v
 flat-timing-eco: FLAT_ENGINE_NETLIST = $(BUILD)/engine_eco/puppi_engine.v
@@ -393,29 +394,17 @@ flat-timing-eco:
 	$(call flat_timing_modes,$(BUILD)/flat_eco)
 	@$(call flat_references,$(BUILD)/flat_eco,$(BUILD)/flat_routed)
 
-# Compare the port reference registers of each session in two folders
-flat_references = (status=0; count=0; \
-  for log in $(1)/*.log; do \
-    frozen=$(2)/$$(basename $$log); \
-    eco_refs=$$(grep -o "ports count from [^,]*" $$log); \
-    frozen_refs=$$(grep -o "ports count from [^,]*" $$frozen 2>/dev/null); \
-    if [ -z "$$eco_refs" ] || [ "$$eco_refs" != "$$frozen_refs" ]; then \
-      echo "flat: FAIL $$(basename $$log .log) references differ from $$frozen"; status=1; \
-    fi; \
-    count=$$((count + 1)); \
-  done; \
-  if [ $$count -ne 6 ]; then echo "flat: FAIL $$count sessions in $(1), expected 6"; status=1; fi; \
-  if [ $$status -eq 0 ]; then echo "flat: PASS all 6 sessions count from the references in $(2)"; fi; \
-  exit $$status)
+# Compare each session's port references in two folders of logs
+flat_references = python3 scripts/flat_references.py --eco $(1) --frozen $(2)
 
-# One reference register renamed in a copy of the frozen chip's logs
+# One reference moved off the mean in a copy of the ECO chip's logs
 .PHONY: flat-references-fault
 flat-references-fault:
-	@mkdir -p $(FAULTS)/flat_frozen
-	cp $(BUILD)/flat_routed/*.log $(FAULTS)/flat_frozen/
-	sed -i '0,/ports count from /s//ports count from u_other./' $(FAULTS)/flat_frozen/func_SS.log
-	! cmp -s $(BUILD)/flat_routed/func_SS.log $(FAULTS)/flat_frozen/func_SS.log
-	@$(call expect_failure,$(call flat_references,$(BUILD)/flat_eco,$(FAULTS)/flat_frozen),$(FAULTS)/flat_references.log,flat: FAIL func_SS references differ)
+	@mkdir -p $(FAULTS)/flat_eco
+	cp $(BUILD)/flat_eco/*.log $(FAULTS)/flat_eco/
+	sed -i '0,/, [-0-9.]* ps from the mean/s//, 5.00 ps from the mean/' $(FAULTS)/flat_eco/func_SS.log
+	! cmp -s $(BUILD)/flat_eco/func_SS.log $(FAULTS)/flat_eco/func_SS.log
+	@$(call expect_failure,$(call flat_references,$(FAULTS)/flat_eco,$(BUILD)/flat_routed),$(FAULTS)/flat_references.log,FAIL func_SS clk reference 5.00 ps from the mean)
 
 # Four-state run in which no control output may stay unknown after reset
 .PHONY: reset-x reset-x-fault
