@@ -132,12 +132,12 @@ dict set figures area_um2 [format %.0f $area]
 dict set figures utilization_pct [format %.1f [expr {100.0 * $area / $core_area}]]
 
 # Read the accepted misses
+# A reason is free text, so only the first word of a line is taken.
 set pending {}
 if {[file exists signoff/pending]} {
   set file [open signoff/pending]
   foreach line [split [read $file] "\n"] {
-    set key [lindex [string trim $line] 0]
-    if {$key ne "" && ![string match #* $key]} {
+    if {[regexp {^\s*(\S+)} $line -> key] && ![string match #* $key]} {
       lappend pending $key
     }
   }
