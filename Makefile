@@ -475,9 +475,10 @@ ci-checks: ci-flow
 
 # Every level and the ECO, each signed off, then the project's own checks
 # on the routed layouts. Each top's run waits for its engine's run, which
-# its levels check reads. The engine's ECO waits for the frozen engine too,
-# so that with make -j2 no two runs end together and write the record
-# (SIGNOFF_FLAGS=--record) at once.
+# its levels check reads. When recording (SIGNOFF_FLAGS=--record), the
+# engine's ECO waits for the frozen engine too, so that with make -j2 no two
+# runs end together and write the record at once. Otherwise both engines
+# run first and then both tops.
 # SIGNOFF_RELEASE=--release adds the release bars to the frozen levels
 # alone, because the ECO configurations keep open rows.
 SIGNOFF_FLAGS ?=
@@ -493,7 +494,7 @@ signoff-engine: engine gds-engine
 signoff-top: signoff-engine top gds-top
 	signoff run signoff/puppi_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 
-signoff-engine-eco: signoff-engine eco-engine
+signoff-engine-eco: $(if $(findstring --record,$(SIGNOFF_FLAGS)),signoff-engine) eco-engine
 	signoff run signoff/puppi_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top-eco: signoff-engine-eco eco-top
