@@ -514,6 +514,62 @@ on the south edge. The only recovery path timed from the port is then a few
 whole cycle. Assertion reaches every port without a clock edge, and the
 ports are released two edges after the core.
 
+Clock plan of release 1.1
+-------------------------
+
+Release 1.0 clocks the top's registers at a mean of about 545 ps at SS,
+78% of the period, because the top reaches the engines' clock pins after
+about 250 ps and balances its registers to pin arrival plus each engine's
+own insertion of about 285 ps. The regionizer window pays 5% OCV on both
+latencies at each edge. Release 1.1 cuts the insertion at both levels and
+keeps the RTL, the floorplan and the port budgets.
+
+- Engine: the tree's buffers are SLVT (BUFx4 to BUFx12, root BUFx16f) on
+  M4 to M6, with the same 25 ps skew bound. The SRAM clock taps keep their
+  50 ps lead, with the tap search's buffer delay set for the faster tree.
+  Aim: at most 230 ps late at SS from the ``clk`` pin without a driver, the
+  way the timing view is written.
+- Top, engines: the six engine clock pins are taken off the clock net and
+  driven by a trunk of SLVT buffers (BUFx12f) placed by script in the
+  middle channel and in the channel south of each row of engines, from a
+  root buffer beside the ``clk`` pin. Its nets carry a non-default rule of
+  double width and spacing. Aim: pins at about 135 ps late at SS, within
+  5 ps of each other at SS and FF.
+- Top, registers: the register tree is built from ``clk`` with SLVT buffers
+  and then delayed at its root buffer, so that the top's registers follow
+  the engines' registers by about 20 ps at SS, as in release 1.0. The
+  target is pin arrival plus the engine view's insertion at the pin's slew.
+- Top, capture flops: the capture branch starts from ``clk`` ahead of the
+  register tree's delay buffers, on a root buffer of its own beside the
+  pin, and is delayed to its lead on the register mean.
+- The top's register mean is then about 360 ps nominal at SS. The aim is
+  350 ps.
+
+The capture lead is derived again for these latencies with the terms of
+the regionizer budget of release 1.0 (243.4 ps inside the die at SS, an
+input path of 35.6 ps, 21 ps of setup uncertainty and 22.9 ps of setup
+time, 4.3 ps of hold need at FF). With a nominal reference latency R and
+a nominal lead L at the corner in question, setup at SS allows a derated lead of L + 0.05 (2R - L) of at most
+163.9 ps, and hold at FF needs L - 0.05 (2R - L) of at least 4.3 ps. The
+lead at FF was 0.36 of the lead at SS in release 1.0.
+
+.. table:: Capture window by reference latency
+
+   ============================== ================ =================
+   figure                         release 1.0      release 1.1 plan
+   ============================== ================ =================
+   reference, nominal, SS and FF  551, 321 ps      360, 210 ps
+   largest lead at SS             114.5 ps         134.6 ps
+   least lead at SS (hold at FF)  96.3 ps          67.0 ps
+   lead for 15 ps at both edges   none             106.6 to 118.8 ps
+   slack at a lead of 112 ps      +2 setup, +6 hold +21 setup, +17 hold
+   ============================== ================ =================
+
+The branch therefore keeps a lead of about 110 ps at SS, and the window
+grows by the OCV that the shorter latencies take off. The lead and the
+slack are checked again on the routed layout, and the figures that stand
+are recorded with the run that made them.
+
 Sizes and margins
 -----------------
 
