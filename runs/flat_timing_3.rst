@@ -9,6 +9,10 @@ the updated extraction rules, in both modes at SS, TT and FF. It runs the
 same script as ``make flat-timing-routed`` on the frozen chip, one corner a
 session, and ``make signoff`` runs it after the other checks.
 
+The figures below come from the hand-off views of runs E12, T26, EK3 and
+TK3 (the record run of release 1.0, on commit ae7cb3b), timed with
+``make flat-timing-routed`` and ``make flat-timing-eco`` of commit c1e1530.
+
 Every session of both chips also reports the worst setup and hold slack
 at the 396 regionizer capture flops (``capture_data`` and
 ``capture_valid`` of the six links), which have their own clock branch
