@@ -4,7 +4,10 @@ gannet-puppi design review
 The plan was reviewed before design work for faults that can be shown by
 working a concrete case through it, and its budgets were recomputed. DR-01 to
 DR-13 are the findings on the plan. DR-14 to DR-19 were found on a second
-reading of the plan. Each finding is fixed in the specification.
+reading of the plan. Each finding is fixed in the specification. DR-23 to
+DR-29 are the findings of a review of the clock plan of release 1.1 by a
+reviewer with no part in it. They are open until release 1.1 is built, and
+each names the run that is to cover it.
 
 Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
 (``+test=NAME``). A row marked planned names a run that has not been made yet.
@@ -232,3 +235,85 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        via arrays are unchanged.
      - top sign-off ir and ``make check-ir-sum`` (run T25 onward),
        ``runs/top_ir_1.rst``
+   * - DR-23
+     - The capture lead had no single measure. For 15 ps at both edges the
+       nominal lead at SS must lie between 106.6 and 118.8 ps, but the branch
+       grows in steps of about 20 ps, so it lands anywhere from 100 to 120 ps
+       (hold at FF +12.5 ps at 100, setup at SS +13.9 ps at 120), and the
+       documents gave the lead of T24 as 111, 94 to 99 and 110 ps.
+     - high
+     - The lead is the derated lead of the worst reference and capture pair,
+       as in the plan's table, in the tree stage's target and the ECO's rule
+       alike. The last step of the branch is about 5 ps, by cell size or Vt.
+     - planned: tree stage latency report at SS and FF; sign-off setup at SS
+       and hold at FF of the ``rgn*`` paths, each at least 15 ps
+   * - DR-24
+     - The plan took the lead at FF as 0.36 of the lead at SS, as measured on
+       the branch of release 1.0. With a lead of 110 ps the hold slack at FF
+       is 115.5 r - 25.3 ps, so it misses 15 ps below r = 0.349 and fails
+       below 0.219. The ratio read 0.39 and 0.46 at the tree stage of T26 and
+       attempt T-A.
+     - high
+     - The lead at FF is a target of its own (at least 38.4 ps nominal), and
+       the pad buffers on the capture flops' outputs follow it.
+     - planned: tree stage latency report at FF; sign-off hold of ``rgn*`` at FF
+   * - DR-25
+     - With the SLVT engine tree some SRAMs were clocked up to 71 ps after
+       their drivers (attempt E-A, ``runs/clock_insertion_1.rst``). The tap
+       search corrects its delay guess after one try, so the cause is that no
+       tap point within its 50 µm reach arrives early enough on the shallower
+       tree. The plan also gave the macros' lead at SS only, where their hold
+       is met at FF.
+     - high
+     - Each row of banks gets an early tap net of its own, and the plan gives
+       the least lead at SS (37 ps) and at FF.
+     - planned: ``cts_macro_clocks.txt`` least lead at least 37 ps and
+       ``cts_macro_hold_taps.txt`` at FF at least 0 before repair, with about
+       as many macro hold cells as release 1.0 (150)
+   * - DR-26
+     - The register tree's delay is set against the trunk's estimated wires.
+       The tree stage prices them as M5 at single width, while the trunk has
+       a rule of double width, and nothing balances again after routing. In
+       release 1.0 the lag of the top's registers behind the engines' moved
+       from 21 ps at the tree stage to 33 ps routed. Clock layers from M4 let
+       the branches take the kit update's 12% more capacitance.
+     - medium
+     - The trunk is routed on M5 to M7 and extracted before the register
+       tree's delay is set, and the offset between engines and top is given
+       at SS and at FF.
+     - planned: routed arrival at ``u_engine*/clk`` within 5 ps of the tree
+       stage; flat timing at SS and FF on the frozen and ECO views
+   * - DR-27
+     - The only trial of the plan's top missed setup at the tree stage by
+       37.3 ps (T-A) and 24.2 ps (T-B). Repair built the reset path from the
+       core synchronizer to the edge synchronizers of 639 ps of small buffers
+       (336 ps in T26) and padded eight egress port stems.
+     - high
+     - The reset distribution is buffered by placement ahead of repair, and
+       the cause of the egress padding is found before the plan is routed.
+     - planned: tree stage setup of the path from the core synchronizer to
+       ``u_east_reset_sync``; sign-off setup at SS of at least 15 ps
+   * - DR-28
+     - The plan did not give the order of the tree's steps. A trunk built
+       before the tree builder runs is buffered again, and with
+       ``-clk_nets`` to stop that, ``csr_clk`` and every branch behind a clock
+       gate are left without a tree or unbalanced.
+     - medium
+     - The engine pins come off the clock net, every clock's tree is built,
+       and then the trunk is placed, as attempt T-A did.
+     - planned: sign-off clocks check in both modes
+   * - DR-29
+     - The plan left stale text and gaps. The section *Clock tree* still puts
+       the capture branch behind the root buffer, and the top's offset reason
+       in its sign-off configuration cites 550 ps. The integration notes' clock
+       arrivals change for the integrator. The plan's 20 ps lag disagrees with
+       the routed 33 ps. The aim of 5 ps between engine pins was missed at FF
+       (81.8 to 87.4 ps in T-A). The SLVT register tree alone reaches 364 to
+       382 ps against a target of about 376 ps, which leaves its root delay
+       nothing to set. The delay cells are not named, and the SLVT delay cells
+       are among those that the kit update bans.
+     - medium
+     - When release 1.1 is built, these texts and the integration notes are
+       written again from its runs, the pins' spread is given at FF, the
+       register tree is made shallower, and the delay cells are named.
+     - planned: review of the documents of release 1.1 against its runs
