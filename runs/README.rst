@@ -16,6 +16,12 @@ E10 and T24 were made from the working tree that became commit 4ea7381.
 E11, T25, EK2 and TK2 are one ``make -j2 signoff`` from an empty build
 folder on commit c739cdb. Their DEFs are those of E10, T24, EK1 and TK1
 byte for byte, and only the engine's abstract differs (DR-22).
+E12, T26, EK3 and TK3 are the record run of release 1.0, one ``make -j2
+signoff SIGNOFF_FLAGS=--record`` from an empty build folder on commit
+ae7cb3b, and E13, T27, EK4 and TK4 its release run, one ``make -j2 signoff
+SIGNOFF_RELEASE=--release`` from an empty build folder on commit 6ac61b2.
+Their DEFs equal those of E11, T25, EK2 and TK2, and each other, byte for
+byte.
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -64,6 +70,14 @@ overflow of T8 to T22 was not read off.
    T25   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   T24 again, on E11's abstract
    EK2   engine kit ECO    +12.6    0        +4.8      n/a      0     17,366 (75%)    kit update of E11
    TK2   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   kit update of T25
+   E12   engine routing    +14.3    0        +5.0      n/a      0     17,366 (75%)    record run of release 1.0
+   T26   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   record run of release 1.0
+   EK3   engine kit ECO    +12.6    0        +4.8      n/a      0     17,366 (75%)    record run of release 1.0
+   TK3   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   record run of release 1.0
+   E13   engine routing    +14.3    0        +5.0      n/a      0     17,366 (75%)    release run of release 1.0
+   T27   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   release run of release 1.0
+   EK4   engine kit ECO    +12.6    0        +4.8      n/a      0     17,366 (75%)    release run of release 1.0
+   TK4   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   release run of release 1.0
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -99,11 +113,20 @@ Records
   abstract, runs T24 and T25.
 - ``signoff_1.rst``: the sign-off of release 1.0, runs E11, T25, EK2 and
   TK2, with excerpts of their reports.
+- ``flat_timing_3.rst``: flat timing of the ECO chip against the frozen
+  chip, with the capture flops' slack, on the views of E12, T26, EK3 and
+  TK3.
+- ``clock_insertion_1.rst``: attempts at a shorter clock insertion at both
+  levels, judged at the clock tree stage on the placements of E12 and T26
+  (attempts E-A, E-B, T-A and T-B, not routed).
+- ``signoff_2.rst``: the record run and the release run of release 1.0,
+  with excerpts of their reports.
 
 Pictures
 --------
 
-``puppi_engine.png`` and ``puppi_top.png`` show the routed levels of
-runs E10 and T24 without the power grid, which are also the layouts of
-E11 and T25. You rebuild them with
-``make pictures``.
+``puppi_engine.png`` shows the engine of run E12 as its floorplan: the
+placement density in grey, and the 24 register-file banks and the two
+ping-pong stores outlined and labelled by instance. ``puppi_top.png``
+shows the routed top of run T24 without the power grid, which is also the
+layout of T25 to T27. You rebuild them with ``make pictures``.

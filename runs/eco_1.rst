@@ -100,10 +100,13 @@ With no frozen figures, the goal on the changed share has none either
 ``make eco-changes-engine`` stands in: 0 of 85,927 standard cells added,
 removed, resized or moved, and no macro, pin or outline moved.
 
+Flat timing of the ECO chip, the ECO engine inside the ECO top, passes in
+both modes at SS, TT and FF, with +2.4 ps of setup at SS and +2.2 ps of
+hold at FF (``flat_timing_3.rst``, runs EK3 and TK3).
+
 Not checked
 -----------
 
 - The setup margin that the plan leaves the ECO at SS (about 15 ps) was
   not there at the top's capture flops (see ``top_capture_window_1.rst``),
   and the ECO closes them with 2.2 ps to spare in the flow's timing.
-- Flat timing was not rerun on the ECO views.
