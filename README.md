@@ -12,22 +12,32 @@ macros each (156 in all).
 
 ![Routed top level](runs/puppi_top.png)
 
-This is release 1.0. Its figures come from one `make -j2 signoff` run from
-an empty build folder on commit c739cdb: runs E11 (engine) and T25 (top)
-and their kit-update ECO builds EK2 and TK2, all recorded in `runs/`.
-Their layouts are those of runs E10, T24, EK1 and TK1 byte for byte, and
-only the engine's abstract changed (DR-22).
+This is release 1.0. Its figures come from runs E11 (engine) and T25 (top)
+and their kit-update ECO builds EK2 and TK2, one `make -j2 signoff` from
+an empty build folder on commit c739cdb (`runs/signoff_1.rst`). A release
+run with `--release` (`make -j2 signoff SIGNOFF_RELEASE=--release`, from
+an empty build folder on commit 6ac61b2, runs E13, T27, EK4 and TK4)
+rebuilt the same layouts byte for byte and signed off the engine with
+`--release`, but the tops' runs were still in DRC when the session had to
+stop (`runs/signoff_2.rst`).
 
-The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E11) and
-at `puppi_top` (T25), and every one of the project's own checks passes.
-The kit-update ECO is **not signed off**, because `signoff/pending` holds
-two rows. The engine's ECO build (EK2) passes every check but the frozen
-comparison and the goal that rests on it, which the command refuses for a
-layout that the ECO left unchanged (`tool:` rows, with
-`make eco-changes-engine` standing in). The top's ECO build (TK2) passes
-every check but levels, which stays open while the engine's ECO run is
-open. `make ci` passed in a clean clone on commit 1e664e1, which holds the
-same code and flow as c739cdb, and again on d8e7393.
+The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E11, and
+E13 with `--release`) and at `puppi_top` (T25, not yet with `--release`),
+and every one of the project's own checks passes, flat timing of the
+frozen and the ECO chip included. The kit-update ECO is **not signed
+off**, because the sign-off command refuses it. The kit update leaves the
+engine unchanged, so the engine's ECO layout is the frozen layout byte for
+byte. The frozen check refuses that DEF as its own start ("frozen.start is
+the final layout itself"), cannot read the frozen database instead
+("incompatible database schema revision 0.139 > 0.129"), and so gives the
+goal on the changed share no figure. These two items stay in
+`signoff/pending` as `tool:` rows, with `make eco-changes-engine` standing
+in: 0 of 85,927 standard cells changed, no banned cell, and no macro, pin
+or outline moved. Every other check of the engine's ECO build passes (EK4:
+28 passed). The top's ECO build (TK2) passes every check but levels,
+which reads the engine's ECO run, and `make eco-changes-top` counts 7 of
+62,169 cells changed (0.01%). `make ci` passed in a clean clone on commit
+fb968c6, which holds the code of 6ac61b2.
 
 ## Targets and results
 
@@ -71,20 +81,24 @@ outside the lanes (10,159 of the engine's 21,729 flops).
 | outlines, pins, macros | unchanged | unchanged at both levels | `make eco-changes-*`, sign-off frozen at the top |
 | setup at SS on the new RC | slack ≥ 0 | engine +12.95 ps, top +3.4 ps | EK2, TK2 sign-off |
 | hold at FF on the new RC | slack ≥ 0 | engine +4.86 ps, top +2.2 ps | EK2, TK2 sign-off |
+| flat timing of the ECO chip | slack ≥ 0 in both modes at SS, TT, FF | setup +2.4 ps at SS, hold +2.2 ps at FF | EK3 with TK3 and EK4 with TK4, `make flat-timing-eco`, `runs/flat_timing_3.rst` |
+| regionizer input window of the ECO chip (capture flops) | setup and hold ≥ 0 | +2.5 ps setup at SS, +7.4 ps hold at FF (flat timing) | EK3 with TK3 and EK4 with TK4, `make flat-timing-eco` |
 
 ## Status
 
 Closed in this release:
 - One `make -j2 signoff` from an empty build folder builds both levels and
-  the ECO, signs off all four configurations with `--record` and runs the
-  project's own checks (about two hours). `runs/signoff_1.rst` holds
-  excerpts of its reports.
+  the ECO, signs off all four configurations and runs the project's own
+  checks, flat timing of the ECO chip included. `SIGNOFF_FLAGS=--record`
+  records, and `SIGNOFF_RELEASE=--release` gives the frozen levels the
+  release bars. `runs/signoff_1.rst` and `runs/signoff_2.rst` hold
+  excerpts of the reports.
 - Both levels are held at their freeze outlines (engine 194.184 × 122.040
   µm, top 441.450 × 404.460 µm) by `core_size`, and `make check-floorplan-*`
   fails any other die.
-- The engine and the top sign off whole (runs E11 and T25, SIGNOFF PASS),
-  the register comparison with the RTL included, with no `[[retimed]]`
-  entry.
+- The engine and the top sign off whole (runs E11 and T25, and E13 with
+  `--release`), the register comparison with the RTL included, with no
+  `[[retimed]]` entry.
 - The top's static IR drop is 1.68% (2.4% allowed), and the summed drop
   2.05% (3% allowed). Run T24 read 17.95%, because the analysis drew each
   engine's current at the middle of its whole M6 stripes; the engine's
@@ -101,27 +115,40 @@ Closed in this release:
 - The GDS merge draws the layout-less macros' supply pins, which removed
   the top's M4.W.3 markers. Whole DRC passes at both levels and both ECO
   builds.
-- Flat timing of the routed chip passes in both modes at SS, TT and FF
-  against the top's own register mean, as the port budgets count.
+- Flat timing passes in both modes at SS, TT and FF on the frozen chip and
+  on the ECO chip (the ECO engine inside the ECO top, on the updated
+  extraction), against the top's own register mean as the port budgets
+  count. Every session also gives the capture flops' slack
+  (`runs/flat_timing_3.rst`).
 - The kit-update ECO: `make kit`, `make eco`, the ECO sign-off
   configurations and `make eco-changes-*`, which also fails on a broken
   input. The engine needs no change and the top changes 7 cells.
 - Mutant survivors: engine 4 is caught by a refill-pace check; engine 21
   and top 18 change no output (`x > 255` ignores bit 2, and every sector
   boundary 120·k is even), and the command's own proof of that timed out.
+- The engine's picture shows its floorplan with every macro outlined and
+  labelled, and only `tools/` names the tools (the reset run is
+  `tools/reset_x.sh`).
 
-Open, each with its reason in `signoff/pending`:
-- The engine's ECO layout is the frozen one byte for byte, and sign-off's
-  frozen comparison refuses it as its own start, so its goal on the
-  changed share has no figure (two `tool:` rows). `make eco-changes-engine`
-  stands in and passes (0 of 85,927 cells changed). The top's ECO is open
-  only through the levels check that reads this run.
+Open:
+- The release run at the top: `puppi_top` and `puppi_top_eco` had passed
+  every check up to DRC in the release run when the session stopped, and
+  have no `--release` verdict yet (`runs/signoff_2.rst`).
+- The kit-update ECO is not signed off. The engine's ECO layout is the
+  frozen one byte for byte, and sign-off's frozen check refuses the frozen
+  DEF as its own start and cannot read the frozen database, so its goal on
+  the changed share has no figure (two `tool:` rows in `signoff/pending`,
+  `runs/eco_1.rst`). `make eco-changes-engine` stands in and passes (0 of
+  85,927 cells changed). The top's ECO is open only through the levels
+  check that reads that run.
 - The regionizer capture window keeps only +3.2 ps of setup at SS and
-  +6.3 ps of hold at FF, short of the 15 ps that the plan leaves the ECO.
-  Only a shorter insertion delay at both levels would widen it
-  (`runs/top_capture_window_1.rst`); the ECO still closes it.
-- The `--release` runs were not made, because the engine's ECO run is
-  open.
+  +6.3 ps of hold at FF (+2.5 ps and +7.4 ps on the ECO chip in flat
+  timing), short of the 15 ps that the plan leaves the ECO
+  (`runs/top_capture_window_1.rst`). Release 1.1 is planned to widen it
+  with a shorter clock insertion at both levels (the specification's
+  section *Clock plan of release 1.1*, DR-23 to DR-29). Its first attempts
+  were judged at the clock tree stage only (`runs/clock_insertion_1.rst`);
+  none is routed or in the flow.
 
 RTL freeze is at commit c94f5a5. Two RTL changes came later, each for a
 report: the lanes' shift fields are written by element, so that the
