@@ -29,7 +29,7 @@ Verdicts
 
    SIGNOFF PASS puppi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF OPEN puppi_engine_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
-   puppi_top and puppi_top_eco: no verdict, DRC still running when the session's time ran out
+   puppi_top and puppi_top_eco: no verdict, DRC still running when the run was stopped
 
 
 The engine's run is a release run (``"release": true`` in its report), and
@@ -47,7 +47,8 @@ and it cannot read the frozen database either (``eco_1.rst``)::
 
 The tops' runs started after the engines' and had passed 26 checks each
 (27 at the top's ECO, with its frozen check), all but DRC and the closing
-checks (levels, record, faults), when the session had to stop. DRC had
+checks (levels, record, faults), when the run was stopped for lack of
+time. DRC had
 checked 155 of its 369 windows at the top and 132 at the top's ECO, and
 those windows were not read. Neither top has a verdict from this run, so ``puppi_top`` is not
 signed off with ``--release`` here. Its last whole sign-off is run T25
@@ -87,7 +88,7 @@ Project checks
 
 The project's checks ran on the release run's build folder, from the
 same commit, in a make call of their own while the tops were being signed
-off, so that their figures were in before the session's time ran out::
+off, so that their figures were in before the run was stopped::
 
    floorplan: PASS every check of engine
    floorplan: PASS every check of top

@@ -18,8 +18,8 @@ an empty build folder on commit c739cdb (`runs/signoff_1.rst`). A release
 run with `--release` (`make -j2 signoff SIGNOFF_RELEASE=--release`, from
 an empty build folder on commit 6ac61b2, runs E13, T27, EK4 and TK4)
 rebuilt the same layouts byte for byte and signed off the engine with
-`--release`, but the tops' runs were still in DRC when the session had to
-stop (`runs/signoff_2.rst`).
+`--release`, but the tops' runs were still in DRC when the run was
+stopped for lack of time (`runs/signoff_2.rst`).
 
 The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E11, and
 E13 with `--release`) and at `puppi_top` (T25, not yet with `--release`),
@@ -132,7 +132,7 @@ Closed in this release:
 
 Open:
 - The release run at the top: `puppi_top` and `puppi_top_eco` had passed
-  every check up to DRC in the release run when the session stopped, and
+  every check up to DRC in the release run when it was stopped, and
   have no `--release` verdict yet (`runs/signoff_2.rst`).
 - The kit-update ECO is not signed off. The engine's ECO layout is the
   frozen one byte for byte, and sign-off's frozen check refuses the frozen
