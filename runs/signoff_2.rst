@@ -49,8 +49,8 @@ The tops' runs started after the engines' and had passed 26 checks each
 (27 at the top's ECO, with its frozen check), all but DRC and the closing
 checks (levels, record, faults), when the run was stopped for lack of
 time. DRC had
-checked 155 of its 369 windows at the top and 132 at the top's ECO, and
-those windows were not read. Neither top has a verdict from this run, so ``puppi_top`` is not
+checked fewer than half of its 369 windows at each top, and those
+windows were not read. Neither top has a verdict from this run, so ``puppi_top`` is not
 signed off with ``--release`` here. Its last whole sign-off is run T25
 (``signoff_1.rst``, SIGNOFF PASS without ``--release``), on the same layout.
 The top's ECO run had passed its frozen check, and its levels check would
