@@ -17,12 +17,12 @@ and their kit-update ECO builds EK2 and TK2, one `make -j2 signoff` from
 an empty build folder on commit c739cdb (`runs/signoff_1.rst`). A release
 run with `--release` (`make -j2 signoff SIGNOFF_RELEASE=--release`, from
 an empty build folder on commit 6ac61b2, runs E13, T27, EK4 and TK4)
-rebuilt the same layouts byte for byte and signed off the engine with
-`--release`, but the tops' runs were still in DRC when the run was
+rebuilt the same layouts byte for byte and signed off the engine and the
+top with `--release`. The top's ECO run was still in DRC when the run was
 stopped for lack of time (`runs/signoff_2.rst`).
 
 The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E11, and
-E13 with `--release`) and at `puppi_top` (T25, not yet with `--release`),
+E13 with `--release`) and at `puppi_top` (T25, and T27 with `--release`),
 and every one of the project's own checks passes, flat timing of the
 frozen and the ECO chip included. The kit-update ECO is **not signed
 off**, because the sign-off command refuses it. The kit update leaves the
@@ -96,8 +96,8 @@ Closed in this release:
 - Both levels are held at their freeze outlines (engine 194.184 × 122.040
   µm, top 441.450 × 404.460 µm) by `core_size`, and `make check-floorplan-*`
   fails any other die.
-- The engine and the top sign off whole (runs E11 and T25, and E13 with
-  `--release`), the register comparison with the RTL included, with no
+- The engine and the top sign off whole (runs E11 and T25, and E13 and
+  T27 with `--release`), the register comparison with the RTL included, with no
   `[[retimed]]` entry.
 - The top's static IR drop is 1.68% (2.4% allowed), and the summed drop
   2.05% (3% allowed). Run T24 read 17.95%, because the analysis drew each
@@ -131,9 +131,8 @@ Closed in this release:
   `tools/reset_x.sh`).
 
 Open:
-- The release run at the top: `puppi_top` and `puppi_top_eco` had passed
-  every check up to DRC in the release run when it was stopped, and
-  have no `--release` verdict yet (`runs/signoff_2.rst`).
+- The top's ECO run of the release run had passed every check up to DRC
+  when it was stopped, and has no verdict from it (`runs/signoff_2.rst`).
 - The kit-update ECO is not signed off. The engine's ECO layout is the
   frozen one byte for byte, and sign-off's frozen check refuses the frozen
   DEF as its own start and cannot read the frozen database, so its goal on
