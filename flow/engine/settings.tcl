@@ -28,16 +28,27 @@ set setup_margin 0
 set hold_margin 5
 
 # Clock tree
-# The SRAMs come off the tree and are tapped back onto it 50 ps ahead of
-# the registers that drive them.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+# The SRAMs come off the tree and are clocked about 50 ps ahead of the
+# registers that drive them. SRAMs outside every macro row would be tapped
+# back onto the register tree.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_max_skew 25
 set clock_layers M4-M6
 set macro_clock_pins {fakeram7_128x64 clk fakeregfile_32x46 {rclk wclk}}
 set macro_clock_lead 50
 set macro_tap_buffer BUFx8_ASAP7_75t_L
 set macro_tap_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Each row of banks and the pair of charged stores get a tree of their own
+# from the clock pin, delayed to their targets. The lead at FF is about
+# what the macros' 50 ps input hold needs before repair.
+set macro_rows {north {u_lane[0-3].*} south {u_lane[4-7].*} stores {u_charged_store.*}}
+set macro_clock_lead_fast 30
+set macro_row_buffer BUFx12f_ASAP7_75t_SL
+set macro_row_delay_buffer BUFx2_ASAP7_75t_SL
+set macro_row_delay_step 15
+set macro_row_delays_most 10
 
 # Routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

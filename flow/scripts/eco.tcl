@@ -129,7 +129,7 @@ if {[info exists capture_pattern] && [$block findInst capture_root] ne "NULL"} {
     set best $start
     foreach inst [$::block getInsts] {
       set name [[$inst getMaster] getName]
-      if {![string match capture_*delay* [$inst getName]] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+      if {![string match capture_*delay* [$inst getName]] || [string match HB* $name] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $twin]
@@ -181,7 +181,7 @@ for {set round 0} {$round < $eco_swap_rounds} {incr round} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set inst [$block findInst [get_name [get_cells -of_objects [get_property $point pin]]]]
-      if {$inst eq "NULL"} {
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         continue
       }
       set master [[$inst getMaster] getName]
