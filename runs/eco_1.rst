@@ -94,6 +94,10 @@ with a database reader older than the router's::
    ERROR frozen       0 of 1 items passed, 92 s
            error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
 
+Both were tried again with signoff 1.6d on the build of the release run
+(EK4), after the command's notes on closing had been corrected, and
+stopped with the same two lines (19 s and 70 s).
+
 With no frozen figures, the goal on the changed share has none either
 (``this run measured no figure cells_added``). Both rows stay in
 ``signoff/pending`` as faults of the command (``tool:``), and

@@ -2,7 +2,8 @@ Release runs of release 1.0
 ===========================
 
 Two runs of ``make -j2 signoff THREADS=6``, each from an empty build
-folder, were made to close release 1.0. Neither reached its end.
+folder, were made to close release 1.0. Neither reached its end, and the
+top's ECO was signed off whole afterwards on the build of the second.
 
 The record run (runs E12, T26, EK3 and TK3) ran on commit ae7cb3b with
 ``SIGNOFF_FLAGS=--record``. It recorded the engine and the engine's ECO,
@@ -30,7 +31,7 @@ Verdicts
    SIGNOFF PASS puppi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF OPEN puppi_engine_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS puppi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-   puppi_top_eco: no verdict, DRC still running when the run was stopped
+   SIGNOFF OPEN puppi_top_eco (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
 
 
 The engine's run is a release run (``"release": true`` in its report), and
@@ -46,11 +47,27 @@ and it cannot read the frozen database either (``eco_1.rst``)::
    OPEN  goals        1 of 2 items passed
            error changed_cells_pct: this run measured no figure cells_added
 
-The top's run ended with SIGNOFF PASS as a release run, 30 checks passed.
-The top's ECO run had passed 27 checks, its frozen check among them, and
-was still in DRC when the run was stopped for lack of time, so it has no
-verdict from this run. Its levels check would read the engine's ECO run,
-which is open.
+The top's run ended with SIGNOFF PASS as a release run, 30 checks passed,
+its record check among them, so no figure of the top had moved since it
+was recorded. The top's ECO run had passed 27 checks, its frozen check
+among them, and was still in DRC when the make call was stopped for lack
+of time.
+
+The top's ECO was then signed off on the same build folder and commit.
+A first run with ``--record`` passed 28 checks and wrote its 16 figures,
+and ``runs/signoff.csv`` came out unchanged. Its mutants check timed out
+("yosys had not finished after 30 minutes"), because a record run of the
+top beside it had filled the machine's 48 GB. That record run was stopped,
+because the top's release run had already compared its figures. A whole run alone then gave the verdict above in 3,514 s: every
+check passes but levels, which reads the engine's ECO run, and that run is
+open only on its two ``tool:`` rows::
+
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail puppi_engine: build/signoff/puppi_engine_eco/report.json says OPEN [open: listed at the block's level]
+   PASS  record       18 of 18 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 2547 s
+
+Both ECO configurations therefore fail on nothing but the listed rows.
 
 ``make check-ir-sum`` was run by hand on the release run's reports once
 the top's had been written::
@@ -79,9 +96,13 @@ Timing, IR and DRC
                  to u_egress.out_data[66]$_DFFE_PP_/SI                                              (TK4)
    VDD  Worstcase IR drop: 1.13e-02 V  Percentage drop: 1.61 %                                      (T27, TK4)
    VSS  Worstcase IR drop: 1.18e-02 V  Percentage drop: 1.68 %                                      (T27, TK4)
+   drop/VSS 1.6826 % (at most 2.4), 11.8 mV at u_engine5 (330.139, 342.081)                        (TK4, whole run)
+   deck: ran 258 rules, 258,997 markers in 16 rules that stock blocks break too, not judged       (TK4, whole run)
+   gds/wires: 0 wires, vias or pins of the database are missing from the GDS                        (TK4, whole run)
+   frozen: pins 0 changes, pin_order 0 changes, outline 0 changes                                   (TK4, whole run)
 
-The tops' figures are read from the timing and IR reports of their
-unfinished runs, and equal those of T25 and TK2.
+The top's figures are those of its release run, and the top ECO's those
+of its whole run. They equal those of T25 and TK2.
 
 Project checks
 --------------
