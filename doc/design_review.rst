@@ -6,8 +6,9 @@ working a concrete case through it, and its budgets were recomputed. DR-01 to
 DR-13 are the findings on the plan. DR-14 to DR-19 were found on a second
 reading of the plan. Each finding is fixed in the specification. DR-23 to
 DR-29 are the findings of a review of the clock plan of release 1.1 by a
-reviewer with no part in it. They are open until release 1.1 is built, and
-each names the run that is to cover it.
+reviewer with no part in it. Each gives what the first build of release
+1.1 (runs E14 and T28) shows and what is still planned, because release
+1.1 is not signed off yet.
 
 Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
 (``+test=NAME``). A row marked planned names a run that has not been made yet.
@@ -245,8 +246,12 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - The lead is the derated lead of the worst reference and capture pair,
        as in the plan's table, in the tree stage's target and the ECO's rule
        alike. The last step of the branch is about 5 ps, by cell size or Vt.
-     - planned: tree stage latency report at SS and FF; sign-off setup at SS
-       and hold at FF of the ``rgn*`` paths, each at least 15 ps
+     - ``cts_capture.txt`` gives the worst pair's lead with OCV (run T28:
+       141.8 ps at SS against a target of 142 ps, 35.3 ps at FF), and the
+       last delay cell is sized. Flat timing of E14 in T28 gives the capture
+       flops +37.3 ps of setup at SS and +17.0 ps of hold at FF
+       (``runs/clock_insertion_4.rst``). Planned: sign-off of the ``rgn*``
+       paths on a signed-off build of release 1.1
    * - DR-24
      - The plan took the lead at FF as 0.36 of the lead at SS, as measured on
        the branch of release 1.0. With a lead of 110 ps the hold slack at FF
@@ -256,7 +261,9 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - high
      - The lead at FF is a target of its own (at least 38.4 ps nominal), and
        the pad buffers on the capture flops' outputs follow it.
-     - planned: tree stage latency report at FF; sign-off hold of ``rgn*`` at FF
+     - ``cts_capture.txt`` gives the lead at FF on its own (T28: 60.1 ps
+       nominal, 35.3 ps with OCV), and the pads follow it (six a flop).
+       Planned: sign-off hold of ``rgn*`` at FF
    * - DR-25
      - With the SLVT engine tree some SRAMs were clocked up to 71 ps after
        their drivers (attempt E-A, ``runs/clock_insertion_1.rst``). The tap
@@ -267,9 +274,10 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - high
      - Each row of banks gets an early tap net of its own, and the plan gives
        the least lead at SS (37 ps) and at FF.
-     - planned: ``cts_macro_clocks.txt`` least lead at least 37 ps and
-       ``cts_macro_hold_taps.txt`` at FF at least 0 before repair, with about
-       as many macro hold cells as release 1.0 (150)
+     - Each row of macros got a tree of its own from ``clk`` (attempt E-G,
+       run E14): least lead 61.7 ps at SS and 24.7 ps at FF in
+       ``cts_macro_clocks.txt``, +0.15 ps in ``cts_macro_hold_taps.txt``, 92
+       macro hold cells (``runs/clock_insertion_2.rst``)
    * - DR-26
      - The register tree's delay is set against the trunk's estimated wires.
        The tree stage prices them as M5 at single width, while the trunk has
@@ -281,8 +289,11 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - The trunk is routed on M5 to M7 and extracted before the register
        tree's delay is set, and the offset between engines and top is given
        at SS and at FF.
-     - planned: routed arrival at ``u_engine*/clk`` within 5 ps of the tree
-       stage; flat timing at SS and FF on the frozen and ECO views
+     - Open. The router writes the double width as taper, and the routed
+       pins of T28 arrive at 169.3 to 177.9 ps late at SS against 165.5 to
+       166.4 ps at the tree stage. Flat timing of E14 in T28 passes at SS,
+       TT and FF. Balancing on the routed trunk is not built
+       (``runs/clock_insertion_3.rst``)
    * - DR-27
      - The only trial of the plan's top missed setup at the tree stage by
        37.3 ps (T-A) and 24.2 ps (T-B). Repair built the reset path from the
@@ -291,8 +302,12 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - high
      - The reset distribution is buffered by placement ahead of repair, and
        the cause of the egress padding is found before the plan is routed.
-     - planned: tree stage setup of the path from the core synchronizer to
-       ``u_east_reset_sync``; sign-off setup at SS of at least 15 ps
+     - Keeping the placement's buffers (T-E) failed on a new placement
+       (-86.5 ps to ``u_north_reset_sync``). The tree stage now rebuilds the
+       distribution from chains of placed strong buffers, and the same path
+       keeps +142.3 ps before repair (T28). The egress padding is set by hold
+       at FF on the ``outK_ready`` inputs (``runs/clock_insertion_3.rst``).
+       The top's final report of T28 gives +4.3 ps of setup, short of 15 ps
    * - DR-28
      - The plan did not give the order of the tree's steps. A trunk built
        before the tree builder runs is buffered again, and with
@@ -301,7 +316,8 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - medium
      - The engine pins come off the clock net, every clock's tree is built,
        and then the trunk is placed, as attempt T-A did.
-     - planned: sign-off clocks check in both modes
+     - The tree stage runs in this order from attempt T-A on. Planned:
+       sign-off clocks check in both modes
    * - DR-29
      - The plan left stale text and gaps. The section *Clock tree* still puts
        the capture branch behind the root buffer, and the top's offset reason
@@ -316,4 +332,8 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - When release 1.1 is built, these texts and the integration notes are
        written again from its runs, the pins' spread is given at FF, the
        register tree is made shallower, and the delay cells are named.
-     - planned: review of the documents of release 1.1 against its runs
+     - The delay cells are named (``register_delay``, ``capture_delay``: LVT
+       buffers and HB cells, the last one sized). The register tree was not
+       made shallower; at the tree stage of T28 it reaches 428.6 ps against
+       a target of 396.8 ps. Planned: review of the documents of release 1.1
+       against its signed-off runs

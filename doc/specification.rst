@@ -570,6 +570,35 @@ grows by the OCV that the shorter latencies take off. The lead and the
 slack are checked again on the routed layout, and the figures that stand
 are recorded with the run that made them.
 
+The first build of the plan (runs E14 and T28) differs from it in four
+places, each for a report:
+
+- The engine's SRAMs no longer tap the register tree. Each row of banks
+  (lanes 0 to 3, lanes 4 to 7) and the pair of ping-pong stores gets a
+  buffer on the ``clk`` net and a tree of its own, delayed at that buffer
+  while its macros stay more than 30 ps ahead of their drivers at FF. On
+  the shallower tree no tap point within reach of the outer banks arrived
+  early enough. The engine's insertion is 198.8 ps late at SS routed.
+- The router writes the trunk's double width as taper at the least width,
+  because the width tables of M5 to M7 have no double width. The trunk is
+  therefore routed on M6 and M7 at single width, and the engine pins
+  arrive at 169.3 to 177.9 ps late at SS.
+- The capture branch is delayed to a lead of the worst reference and
+  capture pair with OCV of 142 ps at SS, and the timing ECO moves it by
+  whole delay cells until its setup and twice its hold balance. It keeps
+  84.7 to 88.8 ps ahead of the register mean late at SS and 50.4 to
+  54.0 ps early at FF.
+- The core reset's distribution to the edge synchronizers and the
+  pipeline reset flops is rebuilt at the tree stage from chains of
+  ``BUFx12f_ASAP7_75t_L`` a group of loads, one every 60 µm, because
+  placement's repair strings it through small buffers.
+
+The top's registers reach a mean of 393.5 ps at SS in flat timing, and
+the capture flops keep +37.3 ps of setup at SS and +17.0 ps of hold at
+FF. The mean stays above the aim of 350 ps, because the top's own SLVT
+register tree reaches its registers at about 429 ps late at the tree
+stage, later than the engines' registers.
+
 Sizes and margins
 -----------------
 

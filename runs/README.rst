@@ -22,6 +22,9 @@ ae7cb3b, and E13, T27, EK4 and TK4 its release run, one ``make -j2 signoff
 SIGNOFF_RELEASE=--release`` from an empty build folder on commit 6ac61b2.
 Their DEFs equal those of E11, T25, EK2 and TK2, and each other, byte for
 byte.
+E14 and T28 are the first build of the clock plan of release 1.1, made
+with ``make top`` from the working tree that became commit 6e87fe0, on
+the placement of E12 for the engine and from synthesis for the top.
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -78,6 +81,8 @@ overflow of T8 to T22 was not read off.
    T27   top    routing    +1.1     0        +2.0      n/a      0     152,519 (86%)   release run of release 1.0
    EK4   engine kit ECO    +12.6    0        +4.8      n/a      0     17,366 (75%)    release run of release 1.0
    TK4   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   release run of release 1.0
+   E14   engine routing    +30.0    0        +5.7      n/a      0     16,893 (73%)    SLVT tree, macro row trees
+   T28   top    routing    +4.3     0        +4.3      n/a      0     152,622 (86%)   trunk, capture branch at clk
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -121,6 +126,13 @@ Records
   (attempts E-A, E-B, T-A and T-B, not routed).
 - ``signoff_2.rst``: the record run and the release run of release 1.0,
   with excerpts of their reports.
+- ``clock_insertion_2.rst``: the engine's SLVT tree with a tree of its own
+  for each row of macros, attempts E-C to E-G, E-G routed.
+- ``clock_insertion_3.rst``: the top's trunk and the capture branch at the
+  clock pin on the engine views of release 1.0, attempts T-C to T-G, T-E
+  and T-G routed.
+- ``clock_insertion_4.rst``: the first build of release 1.1, runs E14 and
+  T28, with the rebuilt reset distribution and flat timing.
 
 Pictures
 --------

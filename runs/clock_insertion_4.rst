@@ -1,0 +1,113 @@
+First build of the clock plan of release 1.1
+============================================
+
+Runs E14 and T28 put the engine tree of attempt E-G
+(``clock_insertion_2.rst``) and the top trunk of attempt T-E
+(``clock_insertion_3.rst``) together. E14 is E-G with its macro row nets
+renamed (``macro_row_north_clock`` and so on), because a net and a
+buffer of one name stopped the netlist reader of sign-off's equivalence
+check. T28 is the top rebuilt from synthesis on E14's views, so its
+placement is new. Both were built with ``make top`` through the timing
+ECO, the final report and the hand-off views, and flat timing was run
+on their views with ``make flat-timing-routed``.
+
+Reset distribution
+------------------
+
+The first build of T28 missed setup by 193 ps at the clock tree stage
+and stopped in the timing ECO. The new placement's repair had strung the
+core reset to the edge synchronizers and the pipeline reset flops
+through about twenty small buffers (``rebuffer`` and ``load_slew`` cells,
+670 ps), and the tree stage of T-E kept that buffering as it found it
+(``set_dont_touch``)::
+
+   u_north_reset_sync.rst_out_n$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_L) 1088.50 1174.99  -86.49 (VIOLATED)
+   g_channel[0].reset_stage$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1034.32 1229.00 -194.68 (VIOLATED)
+
+The placement of T26, on which T-E was built, had happened to buffer the
+same nets well (336 ps), so keeping the placement's buffers was no fix.
+The tree stage now takes the buffers of the reset distribution out and
+gives each group of loads (one synchronizer or one pipeline reset flop)
+a chain of ``BUFx12f_ASAP7_75t_L`` along its own path from the driver,
+with a buffer every 60 µm, behind one ``BUFx16f_ASAP7_75t_L`` root. Repair
+keeps the chains (121 buffers). The same paths then read::
+
+   u_north_reset_sync.rst_out_n$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_L) 1088.78  946.50  142.28 (MET)
+   g_channel[0].reset_stage$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1050.90  934.54  116.36 (MET)
+
+and the tree stage ends at +4.1 ps of setup and +5.2 ps of hold. The
+timing ECO's swap to SLVT now skips cells marked dont_touch (the trunk
+and the reset chains), where it had stopped with ODB-0368, and its
+capture branch steps no longer swap HB delay cells to SLVT, which the
+kit update bans.
+
+Results
+-------
+
+Final reports::
+
+   E14  setup_wns_ps 30.0  hold_wns_ps 5.7  router_violations 0  PASS puppi_engine
+   T28  setup_wns_ps 4.3   hold_wns_ps 4.3  router_violations 0  PASS puppi_top
+
+Flat timing of E14 in T28 passes in both modes at SS, TT and FF::
+
+   flat: clk offset at SS -37.7 ps, engines' 128886 registers at 355.8 ps against the top's 393.5 ps
+   flat: capture flops (396) at SS: setup 37.3 ps at u_ingress.g_link[3].u_skid.capture_data[58]$_DFF_P_/D
+   flat: capture flops (396) at FF: ... hold 17.0 ps at u_ingress.g_link[4].u_skid.capture_data[5]$_DFF_P_/D
+   flat: PASS func SS setup WNS 6.0 ps TNS 0.0 ps, hold WNS 18.5 ps TNS 0.0 ps
+   flat: PASS func FF setup WNS 102.8 ps TNS 0.0 ps, hold WNS 4.3 ps TNS 0.0 ps
+
+.. table:: Release 1.0 (E13, T27) against the first build of release 1.1 (E14, T28)
+
+   ======================================== ================ ================
+   figure                                   release 1.0      E14, T28
+   ======================================== ================ ================
+   engine insertion, late SS, TT, FF (ps)   284.1, 213.4,    198.8, 153.4,
+                                            173.3            129.0
+   engine register skew, late SS (ps)       65.9             17.6
+   engine clock buffers                     1,542            1,116
+   engine hold cells                        9,536            5,160
+   engine setup, hold (final report, ps)    +14.3, +5.0      +30.0, +5.7
+   engine pins, late SS (ps)                253.9-267.3      169.3-177.9
+   engine pins, early FF (ps)               133.8-149.1      106.3-113.6
+   top register mean, late SS (ps)          581.4            421.1
+   top register mean, flat SS (ps)          544.7            393.5
+   top register mean, flat TT, FF (ps)      n/a              307.4, 260.6
+   top registers behind the engines', SS    33.0             37.7
+   capture lead on the mean, late SS (ps)   n/a              84.7-88.8
+   capture lead on the mean, early FF (ps)  n/a              50.4-54.0
+   capture flops, flat setup SS (ps)        +3.4             +37.3
+   capture flops, flat hold FF (ps)         +6.0             +17.0
+   top clock tree buffers                   1,852            1,346 + 10 trunk
+   top hold cells                           14,930           15,067
+   capture pad buffers                      1,584 (4 each)   2,376 (6 each)
+   top setup, hold (final report, ps)       +1.1, +2.0       +4.3, +4.3
+   flat setup SS, hold FF (ps)              +3.4, +2.0       +6.0, +4.3
+   top cell area (µm², utilization)         152,519 (86%)    152,622 (86%)
+   ======================================== ================ ================
+
+Cell counts are those of the final DEFs without fill and taps: 81,039 in
+the engine (85,953 in release 1.0) and 63,300 at the top (62,175). The
+top's figures are read from ``final_clock.txt`` and from flat timing.
+
+The regionizer window now keeps more than 15 ps at both edges in flat
+timing. The register mean falls by 151 ps at SS but stays above the aim
+of 350 ps. The top's own SLVT register tree reaches its registers later
+than the engines' registers (target 396.8 ps against 428.6 ps at the tree
+stage, with the one delay cell that the capture branch needs ahead of
+it), so the register tree, not the trunk or the engine, now sets the
+mean. The top's registers lag the engines' by 37.7 ps, against 33 ps in
+release 1.0.
+
+Not checked
+-----------
+
+- Neither level was signed off with these layouts in this record, and
+  the kit-update ECO on them is recorded separately.
+- The trunk's double width is still written as taper by the router
+  (``clock_insertion_3.rst``). The engine pins spread over 8.6 ps late at
+  SS and 7.3 ps early at FF, against the plan's 5 ps.
+- The capture branch's lead target (142 ps with OCV at SS) was set for
+  the reference of release 1.0's engine. The timing ECO moved the branch
+  two delay buffers later on the extracted wires.
+- Power was not measured.

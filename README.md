@@ -12,14 +12,20 @@ macros each (156 in all).
 
 ![Routed top level](runs/puppi_top.png)
 
-This is release 1.0. Its figures come from runs E11 (engine) and T25 (top)
+The signed-off release is 1.0. Its figures come from runs E11 (engine) and T25 (top)
 and their kit-update ECO builds EK2 and TK2, one `make -j2 signoff` from
 an empty build folder on commit c739cdb (`runs/signoff_1.rst`). A release
 run with `--release` (`make -j2 signoff SIGNOFF_RELEASE=--release`, from
 an empty build folder on commit 6ac61b2, runs E13, T27, EK4 and TK4)
 rebuilt the same layouts byte for byte and signed off the engine and the
-top with `--release`. The top's ECO run was still in DRC when the run was
-stopped for lack of time (`runs/signoff_2.rst`).
+top with `--release`, and a whole sign-off of the top's ECO on that build
+followed (`runs/signoff_2.rst`). Release 1.0 is commit 6ac61b2 (its
+documents end at d081653): you rebuild it by checking that commit out and
+running `make -j2 signoff`.
+
+The flow on this branch carries the first build of release 1.1's clock
+plan (runs E14 and T28, section *Release 1.1* below), which is not signed
+off.
 
 The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E11, and
 E13 with `--release`) and at `puppi_top` (T25, and T27 with `--release`),
@@ -34,10 +40,12 @@ goal on the changed share no figure. These two items stay in
 `signoff/pending` as `tool:` rows, with `make eco-changes-engine` standing
 in: 0 of 85,927 standard cells changed, no banned cell, and no macro, pin
 or outline moved. Every other check of the engine's ECO build passes (EK4:
-28 passed). The top's ECO build (TK2) passes every check but levels,
-which reads the engine's ECO run, and `make eco-changes-top` counts 7 of
-62,169 cells changed (0.01%). `make ci` passed in a clean clone on commit
-fb968c6, which holds the code of 6ac61b2.
+28 passed). The top's ECO build passes every check but levels, which
+reads the engine's ECO run (TK4 signed off whole: 30 passed, open:
+levels), and `make eco-changes-top` counts 7 of 62,169 cells changed
+(0.01%). The sign-off command was tried again on both rows at version
+1.6d and stopped with the same two lines. `make ci` passed in a clean
+clone on commit fb968c6, which holds the code of 6ac61b2.
 
 ## Targets and results
 
@@ -123,6 +131,10 @@ Closed in this release:
 - The kit-update ECO: `make kit`, `make eco`, the ECO sign-off
   configurations and `make eco-changes-*`, which also fails on a broken
   input. The engine needs no change and the top changes 7 cells.
+- The top's ECO was signed off whole on the release run's build: 30
+  checks pass, and only levels is open, because it reads the engine's ECO
+  run (`runs/signoff_2.rst`). Both ECO configurations fail on nothing but
+  the two listed rows.
 - Mutant survivors: engine 4 is caught by a refill-pace check; engine 21
   and top 18 change no output (`x > 255` ignores bit 2, and every sector
   boundary 120·k is even), and the command's own proof of that timed out.
@@ -131,8 +143,6 @@ Closed in this release:
   `tools/reset_x.sh`).
 
 Open:
-- The top's ECO run of the release run had passed every check up to DRC
-  when it was stopped, and has no verdict from it (`runs/signoff_2.rst`).
 - The kit-update ECO is not signed off. The engine's ECO layout is the
   frozen one byte for byte, and sign-off's frozen check refuses the frozen
   DEF as its own start and cannot read the frozen database, so its goal on
@@ -140,19 +150,56 @@ Open:
   `runs/eco_1.rst`). `make eco-changes-engine` stands in and passes (0 of
   85,927 cells changed). The top's ECO is open only through the levels
   check that reads that run.
-- The regionizer capture window keeps only +3.2 ps of setup at SS and
-  +6.3 ps of hold at FF (+2.5 ps and +7.4 ps on the ECO chip in flat
-  timing), short of the 15 ps that the plan leaves the ECO
-  (`runs/top_capture_window_1.rst`). Release 1.1 is planned to widen it
-  with a shorter clock insertion at both levels (the specification's
-  section *Clock plan of release 1.1*, DR-23 to DR-29). Its first attempts
-  were judged at the clock tree stage only (`runs/clock_insertion_1.rst`);
-  none is routed or in the flow.
+- In release 1.0 the regionizer capture window keeps only +3.2 ps of
+  setup at SS and +6.3 ps of hold at FF (+2.5 ps and +7.4 ps on the ECO
+  chip in flat timing), short of the 15 ps that the plan leaves the ECO
+  (`runs/top_capture_window_1.rst`). Release 1.1 widens it (section
+  *Release 1.1*).
 
 RTL freeze is at commit c94f5a5. Two RTL changes came later, each for a
 report: the lanes' shift fields are written by element, so that the
 register comparison pairs them by name, and the reset distribution of
 DR-20 in the review table.
+
+## Release 1.1
+
+Release 1.1 cuts the clock insertion at both levels to widen the
+regionizer capture window (the specification's section *Clock plan of
+release 1.1*, DR-23 to DR-29 in the review table). Its first build is runs
+E14 and T28 on commit 6e87fe0, made with `make top` and judged by the
+flow's final reports and the project's flat timing. It is not signed off:
+`signoff` has not been run on these layouts.
+
+| figure | release 1.0 (E13, T27) | release 1.1 build (E14, T28) | aim |
+|---|---|---|---|
+| engine insertion, late SS, routed | 284.1 ps | 198.8 ps | about 230 ps |
+| engine clock pins, late SS | 253.9 to 267.3 ps | 169.3 to 177.9 ps | within 5 ps |
+| top register mean at SS (flat timing) | 544.7 ps | 393.5 ps | at most about 350 ps |
+| capture flops, setup at SS (flat timing) | +3.4 ps | +37.3 ps | at least 15 ps |
+| capture flops, hold at FF (flat timing) | +6.0 ps | +17.0 ps | at least 15 ps |
+| flat timing, setup at SS and hold at FF | +3.4 and +2.0 ps | +6.0 and +4.3 ps | slack ≥ 0 |
+| engine, setup and hold (final report) | +14.3 and +5.0 ps | +30.0 and +5.7 ps | slack ≥ 0 |
+| top, setup and hold (final report) | +1.1 and +2.0 ps | +4.3 and +4.3 ps | slack ≥ 0 |
+| kit-update ECO, changed cells | engine 0, top 7 | engine 0 of 81,013, top 1 of 63,294 | ≤ 8% |
+
+The engine's tree is built from SLVT buffers, and each row of macros has
+a tree of its own from `clk` (`runs/clock_insertion_2.rst`). At the top a
+placed SLVT trunk drives the six engine pins, the register tree is delayed
+to the engines' registers, and the capture branch starts at `clk` ahead
+of that delay (`runs/clock_insertion_3.rst`). The core reset's
+distribution is rebuilt from chains of strong buffers
+(`runs/clock_insertion_4.rst`).
+
+Open in release 1.1:
+- Sign-off of both levels and both ECO builds, and the project's checks on
+  them, from one `make -j2 signoff`.
+- The top's register mean (393.5 ps) stays above the aim. Its own register
+  tree now arrives later than the engines' registers, so the tree must be
+  made shallower to go further.
+- The router writes the trunk's double width as taper, and the engine pins
+  spread over 8.6 ps at SS, against the plan's 5 ps (DR-26).
+- The top's setup margin in the final report (+4.3 ps) is short of the
+  15 ps that the specification leaves for the kit update.
 
 ## Using the repository
 
