@@ -24,7 +24,8 @@ Their DEFs equal those of E11, T25, EK2 and TK2, and each other, byte for
 byte.
 E14 and T28 are the first build of the clock plan of release 1.1, made
 with ``make top`` from the working tree that became commit 6e87fe0, on
-the placement of E12 for the engine and from synthesis for the top.
+the placement of E12 for the engine and from synthesis for the top, and
+EK5 and TK5 their kit-update ECO (``make eco``).
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -83,6 +84,8 @@ overflow of T8 to T22 was not read off.
    TK4   top    kit ECO    +2.2     0        +2.1      n/a      0     152,519 (86%)   release run of release 1.0
    E14   engine routing    +30.0    0        +5.7      n/a      0     16,893 (73%)    SLVT tree, macro row trees
    T28   top    routing    +4.3     0        +4.3      n/a      0     152,622 (86%)   trunk, capture branch at clk
+   EK5   engine kit ECO    +26.2    0        +5.8      n/a      0     16,893 (73%)    kit update of E14
+   TK5   top    kit ECO    +3.2     0        +4.5      n/a      0     152,622 (86%)   kit update of T28
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a

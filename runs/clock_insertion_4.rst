@@ -99,11 +99,63 @@ it), so the register tree, not the trunk or the engine, now sets the
 mean. The top's registers lag the engines' by 37.7 ps, against 33 ps in
 release 1.0.
 
+The register tree is deep rather than slow per stage. At the tree stage
+of T28 the clock of ``u_core_reset_sync`` passes the delay cell and then
+13 tree buffers (``clkbuf_0_clk`` to ``clkbuf_leaf_226_clk``), 18 to 32 ps
+each, for 430.6 ps at SS. A tree with fewer, larger clusters, or register
+subtrees hung on the trunk's branches, is the next step, and neither was
+tried.
+
+Kit-update ECO
+--------------
+
+``make eco`` ran unchanged on E14 and T28. The engine again needs no
+change, and the top moves its capture branch by one swap::
+
+   kit_eco: frozen layout on the updated rules: setup SS 26.2 ps, hold FF 5.8 ps, hold SS 18.4 ps   (engine)
+   kit_eco: 0 of 81013 standard cells changed (0.00%) besides 0 banned cells replaced
+   kit_eco: frozen layout on the updated rules: setup SS 3.2 ps, hold FF 4.5 ps, hold SS 22.5 ps    (top)
+   kit_eco: capture branch stepped by 1 swaps
+   kit_eco: 1 of 63294 standard cells changed (0.00%) besides 0 banned cells replaced
+
+Both final reports pass, ``make eco-changes-engine`` and
+``make eco-changes-top`` pass (no banned cell, no macro, pin or outline
+moved), and flat timing of the ECO chip passes in both modes at SS, TT
+and FF, every session counting from the top's register mean::
+
+   flat: capture flops (396) at SS: setup 38.0 ps at u_ingress.g_link[3].u_skid.capture_data[58]$_DFF_P_/D
+   flat: capture flops (396) at FF: ... hold 18.3 ps at u_ingress.g_link[4].u_skid.capture_data[5]$_DFF_P_/D
+   flat: PASS func SS setup WNS 4.1 ps TNS 0.0 ps, hold WNS 18.4 ps TNS 0.0 ps
+   flat: PASS func FF setup WNS 103.5 ps TNS 0.0 ps, hold WNS 4.6 ps TNS 0.0 ps
+
+The capture window of the ECO chip is +38.0 ps at SS and +18.3 ps at FF
+(release 1.0: +2.5 and +7.4).
+
+Sign-off of the engine
+----------------------
+
+``signoff run signoff/puppi_engine.toml`` on E14 (the layout of E-G, in
+its build folder, 2,864 s) passes every check but record, whose figures
+moved with the new tree::
+
+   SIGNOFF FAIL puppi_engine (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+           fail cell_area_um2: 13621, recorded as 14094 (within 282)
+           fail setup_slack_ns: 0.030281, recorded as 0.014641 (within 0.0139)
+   setup/func/SS 0.030281 ns, u_lane7.square_eta[0]$_DFF_P_/QN to u_lane7.dr2_value[15]$_DFF_P_/D
+   hold/func/FF  0.005658 ns, u_output.u_queue.g_entry[1].value[60]$_SDFF_PP0_/QN to u_output.u_queue.g_entry[2].value[60]$_SDFF_PP0_/SI
+   slew/func/TT 33.833 ps (at most 60); port_skew/func/SS/clk 0.0058777 ns (at most 0.03472)
+   drop/VDD 0.40214 % (at most 0.6); drop/VSS 0.37986 % (at most 0.6)
+   power total 270.3 mW on the run test=workload, mode func, corner TT
+
+The record is written again by the release run of release 1.1
+(``--record``), not here. The workload's power is 270.3 mW against
+271.4 mW in release 1.0, and the clock buffers in the power check's
+instance table take 13.3 mW against 14.0 mW.
+
 Not checked
 -----------
 
-- Neither level was signed off with these layouts in this record, and
-  the kit-update ECO on them is recorded separately.
+- The top and both ECO builds were not signed off in this record.
 - The trunk's double width is still written as taper by the router
   (``clock_insertion_3.rst``). The engine pins spread over 8.6 ps late at
   SS and 7.3 ps early at FF, against the plan's 5 ps.

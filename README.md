@@ -181,6 +181,7 @@ flow's final reports and the project's flat timing. It is not signed off:
 | engine, setup and hold (final report) | +14.3 and +5.0 ps | +30.0 and +5.7 ps | slack ≥ 0 |
 | top, setup and hold (final report) | +1.1 and +2.0 ps | +4.3 and +4.3 ps | slack ≥ 0 |
 | kit-update ECO, changed cells | engine 0, top 7 | engine 0 of 81,013, top 1 of 63,294 | ≤ 8% |
+| ECO chip, capture flops setup at SS and hold at FF (flat timing) | +2.5 and +7.4 ps | +38.0 and +18.3 ps | at least 15 ps |
 
 The engine's tree is built from SLVT buffers, and each row of macros has
 a tree of its own from `clk` (`runs/clock_insertion_2.rst`). At the top a
