@@ -102,9 +102,12 @@ release 1.0.
 The register tree is deep rather than slow per stage. At the tree stage
 of T28 the clock of ``u_core_reset_sync`` passes the delay cell and then
 13 tree buffers (``clkbuf_0_clk`` to ``clkbuf_leaf_226_clk``), 18 to 32 ps
-each, for 430.6 ps at SS. A tree with fewer, larger clusters, or register
-subtrees hung on the trunk's branches, is the next step, and neither was
-tried.
+each, for 430.6 ps at SS. One trial at the tree stage on T28's placement
+turned on the tree builder's sink clustering (``-sink_clustering_enable
+-sink_clustering_size 30 -sink_clustering_max_diameter 60``): the tree
+grew from 13 to 17 levels, and the register mean rose to 447.1 ps. Register
+subtrees hung on the trunk's branches, so that the tree builder no longer
+spans the die from the pin, are the next step and were not tried.
 
 Kit-update ECO
 --------------

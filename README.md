@@ -167,8 +167,9 @@ Release 1.1 cuts the clock insertion at both levels to widen the
 regionizer capture window (the specification's section *Clock plan of
 release 1.1*, DR-23 to DR-29 in the review table). Its first build is runs
 E14 and T28 on commit 6e87fe0, made with `make top` and judged by the
-flow's final reports and the project's flat timing. It is not signed off:
-`signoff` has not been run on these layouts.
+flow's final reports and the project's flat timing. It is not signed off.
+`make ci` passed on it in a clean clone (commit 6e87fe0, 2,982 s), and
+its runs E14 and T28 are rebuilt there byte for byte.
 
 | figure | release 1.0 (E13, T27) | release 1.1 build (E14, T28) | aim |
 |---|---|---|---|
