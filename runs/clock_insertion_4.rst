@@ -155,10 +155,50 @@ The record is written again by the release run of release 1.1
 271.4 mW in release 1.0, and the clock buffers in the power check's
 instance table take 13.3 mW against 14.0 mW.
 
+Sign-off of the top
+-------------------
+
+``signoff run signoff/puppi_top.toml`` on T28, with E14's engine run as
+the one its levels check reads, passes every check but levels, which
+fails only because that engine run failed its record (2,606 s). The
+top's own record passes, 17 of 17::
+
+   SIGNOFF FAIL puppi_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
+           fail puppi_engine: build/signoff/puppi_engine/report.json says FAIL
+   setup/func/SS 0.006497 ns, out5_ready to u_egress.g_link[5].stage_room$_DFF_P_/D
+   hold/func/FF  0.004244 ns, csr_wdata[25] to u_csr.command_wdata[25]$_DFF_P_/D
+   port_skew/func/SS/clk 0.015112 ns (at most 0.03472), 0 of 506 port registers over
+   slew/func/TT 24.242 ps (at most 60)
+   drop/VDD 1.6046 % (at most 2.4); drop/VSS 1.6757 % (at most 2.4)
+   deck: 257268 markers lie in 17 rules that stock blocks break too, and are not judged
+   power total 1659 mW on the run test=workload, mode func, corner TT
+
+``make check-ir-sum`` on the two runs passes (VSS: engine 0.380% + top
+1.676% = 2.056%, limit 3.0%). The worst setup at SS is now an egress
+ready input (+6.5 ps), not a capture flop as in release 1.0 (+3.2 ps).
+
+Project checks
+--------------
+
+On the same build folder the project's checks pass::
+
+   floorplan: PASS every check of engine
+   floorplan: PASS every check of top
+   SCAN PASS 8 chains, 2048 bits checked
+   SCAN PASS 9 chains, 2304 bits checked
+   targets: PASS every target
+   PASS reset_x: no control output unknown after reset
+   flat: PASS both modes at SS TT FF                         (frozen chip)
+   PASS eco changes of puppi_engine                          (0 of 81,013 cells)
+   PASS eco changes of puppi_top                             (1 of 63,294 cells)
+   flat: PASS both modes at SS TT FF                         (ECO chip)
+   PASS flat references: every session of the ECO chip counts from the top's register mean
+
 Not checked
 -----------
 
-- The top and both ECO builds were not signed off in this record.
+- Both ECO builds were not signed off in this record, and no run of
+  ``make -j2 signoff`` from an empty build folder was made on release 1.1.
 - The trunk's double width is still written as taper by the router
   (``clock_insertion_3.rst``). The engine pins spread over 8.6 ps late at
   SS and 7.3 ps early at FF, against the plan's 5 ps.

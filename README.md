@@ -167,9 +167,13 @@ Release 1.1 cuts the clock insertion at both levels to widen the
 regionizer capture window (the specification's section *Clock plan of
 release 1.1*, DR-23 to DR-29 in the review table). Its first build is runs
 E14 and T28 on commit 6e87fe0, made with `make top` and judged by the
-flow's final reports and the project's flat timing. It is not signed off.
-`make ci` passed on it in a clean clone (commit 6e87fe0, 2,982 s), and
-its runs E14 and T28 are rebuilt there byte for byte.
+flow's final reports, the project's flat timing and checks, and a
+sign-off run of each level. It is not signed off. Both levels pass every
+sign-off check but the record of the engine, whose cell area and setup
+slack moved with its new tree, and the top's levels check, which reads
+that engine run (`runs/clock_insertion_4.rst`). `make ci` passed on it in
+a clean clone (commit 6e87fe0, 2,982 s), and its runs E14 and T28 are
+rebuilt there byte for byte.
 
 | figure | release 1.0 (E13, T27) | release 1.1 build (E14, T28) | aim |
 |---|---|---|---|
@@ -181,6 +185,10 @@ its runs E14 and T28 are rebuilt there byte for byte.
 | flat timing, setup at SS and hold at FF | +3.4 and +2.0 ps | +6.0 and +4.3 ps | slack ≥ 0 |
 | engine, setup and hold (final report) | +14.3 and +5.0 ps | +30.0 and +5.7 ps | slack ≥ 0 |
 | top, setup and hold (final report) | +1.1 and +2.0 ps | +4.3 and +4.3 ps | slack ≥ 0 |
+| engine, setup at SS and hold at FF (sign-off) | +14.6 and +4.9 ps | +30.3 and +5.7 ps | slack ≥ 0 |
+| top, setup at SS and hold at FF (sign-off) | +3.2 and +2.0 ps | +6.5 and +4.2 ps | slack ≥ 0 |
+| static IR drop summed (VSS) | 2.05% | 2.06% | 3% |
+| engine power in the workload | 271 mW | 270 mW | none set |
 | kit-update ECO, changed cells | engine 0, top 7 | engine 0 of 81,013, top 1 of 63,294 | ≤ 8% |
 | ECO chip, capture flops setup at SS and hold at FF (flat timing) | +2.5 and +7.4 ps | +38.0 and +18.3 ps | at least 15 ps |
 
@@ -193,15 +201,15 @@ distribution is rebuilt from chains of strong buffers
 (`runs/clock_insertion_4.rst`).
 
 Open in release 1.1:
-- Sign-off of both levels and both ECO builds, and the project's checks on
-  them, from one `make -j2 signoff`.
+- The release run: one `make -j2 signoff` from an empty build folder with
+  `--record`, then with `--release`, and sign-off of both ECO builds.
 - The top's register mean (393.5 ps) stays above the aim. Its own register
   tree now arrives later than the engines' registers, so the tree must be
   made shallower to go further.
 - The router writes the trunk's double width as taper, and the engine pins
   spread over 8.6 ps at SS, against the plan's 5 ps (DR-26).
-- The top's setup margin in the final report (+4.3 ps) is short of the
-  15 ps that the specification leaves for the kit update.
+- The top's setup margin (+6.5 ps at sign-off, on an egress ready input)
+  is short of the 15 ps that the specification leaves for the kit update.
 
 ## Using the repository
 
