@@ -172,11 +172,13 @@ Costs and open points
 Not checked
 -----------
 
-- Sign-off was not run, so clock slew, port budgets and skew at the port
-  registers were judged only by the final report.
-- The top was not rebuilt on the new views, and flat timing was not run.
-- The specification's sections *Clock tree* and *Clock plan of release
-  1.1* still describe tap buffers on the register tree for the SRAMs.
+- Sign-off was not run here. Run E14, which is E-G with its row nets
+  renamed, was signed off later (``clock_insertion_4.rst``).
+- The top was not rebuilt on the new views here, and flat timing was not
+  run (both in ``clock_insertion_4.rst``).
+- The specification's section *Clock tree* still describes the tap
+  buffers of release 1.0 for the SRAMs.
 - E-E's insertion was not measured. Its register tree equals that of E-F
   and E-G.
-- The kit update ECO was not run on this tree.
+- The kit update ECO was not run on this tree here
+  (``clock_insertion_4.rst``).

@@ -199,6 +199,9 @@ Not checked
 
 - Both ECO builds were not signed off in this record, and no run of
   ``make -j2 signoff`` from an empty build folder was made on release 1.1.
+  A sign-off of EK5 was started beside a record run of E14, and the
+  kernel killed both when the two filled the machine's 48 GB (after 1,416
+  and 1,630 s), so neither gave a verdict.
 - The trunk's double width is still written as taper by the router
   (``clock_insertion_3.rst``). The engine pins spread over 8.6 ps late at
   SS and 7.3 ps early at FF, against the plan's 5 ps.
