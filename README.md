@@ -47,7 +47,7 @@ levels), and `make eco-changes-top` counts 7 of 62,169 cells changed
 1.6d and stopped with the same two lines. `make ci` passed in a clean
 clone on commit fb968c6, which holds the code of 6ac61b2.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Sign-off figures are those of `signoff run` on each level's whole
 configuration. "Flow" figures come from the flow's final report, which
@@ -92,7 +92,7 @@ outside the lanes (10,159 of the engine's 21,729 flops).
 | flat timing of the ECO chip | slack ≥ 0 in both modes at SS, TT, FF | setup +2.4 ps at SS, hold +2.2 ps at FF | EK3 with TK3 and EK4 with TK4, `make flat-timing-eco`, `runs/flat_timing_3.rst` |
 | regionizer input window of the ECO chip (capture flops) | setup and hold ≥ 0 | +2.5 ps setup at SS, +7.4 ps hold at FF (flat timing) | EK3 with TK3 and EK4 with TK4, `make flat-timing-eco` |
 
-## Status
+## Status of release 1.0
 
 Closed in this release:
 - One `make -j2 signoff` from an empty build folder builds both levels and
