@@ -150,8 +150,13 @@ moved with the new tree::
    drop/VDD 0.40214 % (at most 0.6); drop/VSS 0.37986 % (at most 0.6)
    power total 270.3 mW on the run test=workload, mode func, corner TT
 
-The record is written again by the release run of release 1.1
-(``--record``), not here. The workload's power is 270.3 mW against
+A second run with ``--record`` on the same build (1,912 s, alone on the
+machine) wrote the engine's figures of release 1.1 to
+``runs/signoff.csv``::
+
+   SIGNOFF PASS puppi_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The engine's ECO figures in that file are still those of release 1.0. The workload's power is 270.3 mW against
 271.4 mW in release 1.0, and the clock buffers in the power check's
 instance table take 13.3 mW against 14.0 mW.
 
@@ -197,9 +202,11 @@ On the same build folder the project's checks pass::
 Not checked
 -----------
 
+- The top was not signed off again after the engine's record run, so its
+  levels check has not been seen to pass.
 - Both ECO builds were not signed off in this record, and no run of
   ``make -j2 signoff`` from an empty build folder was made on release 1.1.
-  A sign-off of EK5 was started beside a record run of E14, and the
+  A sign-off of EK5 was started beside a first record run of E14, and the
   kernel killed both when the two filled the machine's 48 GB (after 1,416
   and 1,630 s), so neither gave a verdict.
 - The trunk's double width is still written as taper by the router

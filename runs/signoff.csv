@@ -1,18 +1,18 @@
 name,figure,value
 puppi_engine,bench_cycles_per_event,648
 puppi_engine,bench_latency_cycles,702
-puppi_engine,cell_area_um2,14094.1
+puppi_engine,cell_area_um2,13621
 puppi_engine,core_area_um2,23019.8
 puppi_engine,die_area_um2,23698.2
 puppi_engine,excepted_endpoints,0
 puppi_engine,exceptions,2
-puppi_engine,hold_slack_ns,0.004851
+puppi_engine,hold_slack_ns,0.005658
 puppi_engine,period_ns,0.6944
-puppi_engine,power_mw,271.134
-puppi_engine,setup_slack_ns,0.014641
+puppi_engine,power_mw,270.324
+puppi_engine,setup_slack_ns,0.030281
 puppi_engine,synth_cells,69191
 puppi_engine,timed_endpoints,89556
-puppi_engine,wire_length_um,548606
+puppi_engine,wire_length_um,544926
 puppi_engine_eco,bench_cycles_per_event,648
 puppi_engine_eco,bench_latency_cycles,702
 puppi_engine_eco,cell_area_um2,14094.1

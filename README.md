@@ -168,10 +168,11 @@ regionizer capture window (the specification's section *Clock plan of
 release 1.1*, DR-23 to DR-29 in the review table). Its first build is runs
 E14 and T28 on commit 6e87fe0, made with `make top` and judged by the
 flow's final reports, the project's flat timing and checks, and a
-sign-off run of each level. It is not signed off. Both levels pass every
-sign-off check but the record of the engine, whose cell area and setup
-slack moved with its new tree, and the top's levels check, which reads
-that engine run (`runs/clock_insertion_4.rst`). `make ci` passed on it in
+sign-off run of each level. It is not signed off. The engine gives
+`SIGNOFF PASS` on E14 in a run with `--record`, which wrote its new
+figures to `runs/signoff.csv`. The top passes every check on T28 but
+levels, which had read an earlier engine run that failed only its record
+(`runs/clock_insertion_4.rst`). `make ci` passed on it in
 a clean clone (commit 6e87fe0, 2,982 s), and its runs E14 and T28 are
 rebuilt there byte for byte.
 
