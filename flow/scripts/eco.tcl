@@ -170,21 +170,28 @@ if {[info exists capture_pattern] && [$block findInst capture_root] ne "NULL"} {
 
 # Swap the cells of the setup misses to SLVT
 # An SLVT cell has the footprint and pins of its LVT twin, so the swap
-# needs no new wires.
+# needs no new wires. Paths that meet setup but keep less than the
+# level's setup margin get their logic cells swapped too, never their
+# buffers, which hold repair put there for the early corner.
+set swap_margin [expr {[info exists eco_swap_margin] ? $eco_swap_margin : 0}]
 set swapped 0
 for {set round 0} {$round < $eco_swap_rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+  set paths [find_timing_paths -path_delay max -slack_max $swap_margin -group_path_count 100 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
     break
   }
   set before_swaps $swapped
   foreach path $paths {
+    set missed [expr {[get_property $path slack] < 0}]
     foreach point [get_property $path points] {
       set inst [$block findInst [get_name [get_cells -of_objects [get_property $point pin]]]]
       if {$inst eq "NULL" || [$inst isDoNotTouch]} {
         continue
       }
       set master [[$inst getMaster] getName]
+      if {!$missed && [regexp {^(BUF|HB)} $master]} {
+        continue
+      }
       if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [get_lib_cells -quiet */$twin] eq ""} {
         continue
       }

@@ -99,6 +99,10 @@ set eco_pad_buffer BUFx2_ASAP7_75t_L
 set eco_pad_setup 30
 set eco_pad_most 3
 set eco_swap_rounds 6
+# Paths under the specification's setup margin at sign-off (about 15 ps)
+# get their logic swapped to SLVT, so that the kit update can be closed
+# without new cells.
+set eco_swap_margin 15
 set eco_port_buffer BUFx2_ASAP7_75t_L
 set eco_unpad_rounds 4
 set eco_unpad_room 12
