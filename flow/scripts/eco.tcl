@@ -192,7 +192,8 @@ for {set round 0} {$round < $eco_swap_rounds} {incr round} {
       if {!$missed && [regexp {^(BUF|HB)} $master]} {
         continue
       }
-      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [get_lib_cells -quiet */$twin] eq ""} {
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [get_lib_cells -quiet */$twin] eq ""
+          || [get_property [lindex [get_lib_cells */$twin] 0] dont_use]} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $twin]
