@@ -250,8 +250,8 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        141.8 ps at SS against a target of 142 ps, 35.3 ps at FF), and the
        last delay cell is sized. Flat timing of E14 in T28 gives the capture
        flops +37.3 ps of setup at SS and +17.0 ps of hold at FF
-       (``runs/clock_insertion_4.rst``). Planned: sign-off of the ``rgn*``
-       paths on a signed-off build of release 1.1
+       (``runs/clock_insertion_4.rst``). Sign-off of T29 gives them +37.9 ps
+       of setup at SS and +17.2 ps of hold at FF (``runs/signoff_3.rst``)
    * - DR-24
      - The plan took the lead at FF as 0.36 of the lead at SS, as measured on
        the branch of release 1.0. With a lead of 110 ps the hold slack at FF
@@ -263,7 +263,7 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        the pad buffers on the capture flops' outputs follow it.
      - ``cts_capture.txt`` gives the lead at FF on its own (T28: 60.1 ps
        nominal, 35.3 ps with OCV), and the pads follow it (six a flop).
-       Planned: sign-off hold of ``rgn*`` at FF
+       Sign-off hold of the ``rgn*`` capture flops at FF is +17.2 ps (T29)
    * - DR-25
      - With the SLVT engine tree some SRAMs were clocked up to 71 ps after
        their drivers (attempt E-A, ``runs/clock_insertion_1.rst``). The tap
@@ -307,7 +307,10 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        distribution from chains of placed strong buffers, and the same path
        keeps +142.3 ps before repair (T28). The egress padding is set by hold
        at FF on the ``outK_ready`` inputs (``runs/clock_insertion_3.rst``).
-       The top's final report of T28 gives +4.3 ps of setup, short of 15 ps
+       The top's final report of T28 gave +4.3 ps of setup, short of 15 ps.
+       The timing ECO now swaps the logic of every path under 15 ps to SLVT
+       (T29, 17 cells), and sign-off of T29 gives +15.1 ps of setup at SS
+       (``runs/top_register_tree_1.rst``)
    * - DR-28
      - The plan did not give the order of the tree's steps. A trunk built
        before the tree builder runs is buffered again, and with
@@ -335,5 +338,7 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
      - The delay cells are named (``register_delay``, ``capture_delay``: LVT
        buffers and HB cells, the last one sized). The register tree was not
        made shallower; at the tree stage of T28 it reaches 428.6 ps against
-       a target of 396.8 ps. Planned: review of the documents of release 1.1
-       against its signed-off runs
+       a target of 396.8 ps. Larger leaf clusters take out levels but narrow
+       the capture window at FF, so T28's tree stands
+       (``runs/top_register_tree_1.rst``). The integration notes give the
+       clock arrivals of release 1.1 (E14, T29)

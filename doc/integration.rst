@@ -126,11 +126,49 @@ on M5 on the south edge.
 Clocks
 ------
 
-``clk`` enters at the middle of the south edge and drives one tree for the
-top's registers and the six engines' clock pins. Each engine has its own
-tree below its pin, and the top's tree is balanced against the engines'
-timing views. ``csr_clk`` is asynchronous to ``clk`` and clocks only the
-register port's 90 flops.
+``clk`` enters at the middle of the south edge. In release 1.1 it drives
+three things from beside the pin: a placed trunk of SLVT buffers up the
+middle channel to the six engines' clock pins, the top's register tree,
+and the branch of the 396 regionizer capture flops. Each engine has its
+own tree below its pin, and each row of its SRAMs a tree of its own from
+the engine's ``clk``. ``csr_clk`` is asynchronous to ``clk`` and clocks only
+the register port's 90 flops. Release 1.0 drove the engines' pins from the
+register tree, and its figures follow those of release 1.1 below.
+
+.. table:: Clock arrival in ps, release 1.1 (runs E14 and T29)
+
+   =============================================== ============ ============ ============
+   registers                                       SS           TT           FF
+   =============================================== ============ ============ ============
+   top, ``clk``, mean of 15,242 (port reference)   393.5        307.4        260.6
+   engines' registers, mean (flat)                 355.8        282.9        244.5
+   engines' registers against the top's mean       -37.7        -24.5        -16.0
+   top, ``csr_clk``, mean of 90                    106.2        79.8         65.4
+   engine, insertion from its own ``clk`` pin      198.8        153.4        129.0
+   =============================================== ============ ============ ============
+
+These rows come from flat timing of the hand-off netlists (``make
+flat-timing-routed``) and, for the engine's insertion, from its own clock
+report, each at the nominal corner. The flow's clock report of T29 gives
+the rest with the 5% derates, late at SS and early at FF:
+
+.. table:: Derated clock arrival in ps, run T29
+
+   =============================================== ================ ================
+   registers                                       SS, late         FF, early
+   =============================================== ================ ================
+   top, ``clk``, mean of 15,242                    421.1            243.3
+   top, ``clk``, port registers, offset            14.3             16.9
+   capture flops, arrival                          332.3 to 336.4   189.3 to 192.9
+   capture flops, lead on the top's mean           84.7 to 88.8     50.4 to 54.0
+   engines' ``clk`` pins                           169.3 to 177.9   106.3 to 113.6
+   =============================================== ================ ================
+
+The kit-update ECO of T29 moves the capture branch by one cell and no
+other clock cell, and the engine's ECO changes nothing.
+
+Release 1.0 (runs E10 and T24, and their ECO builds) measured the
+following.
 
 The figures below are clock arrivals in ps, measured from the edge at the
 ``clk`` or ``csr_clk`` pin on the extracted layout with propagated clocks,
@@ -167,12 +205,13 @@ skew of 29.9 ps at SS and a worst clock-pin slew of 23.9 ps at TT.
 
 The 396 capture flops of the ``rgn*`` inputs
 (``u_ingress.g_link*.u_skid.capture_data`` and ``capture_valid``) hang on a
-branch of their own that starts behind the tree's root buffer and arrives
-ahead of the mean, so that a 451 ps input budget leaves them both setup and
-hold. The specification derives this branch under *Clock tree*. The lead
-shrinks from SS to FF with the tree's delay, and the branch spreads over
-at most 4.8 ps at any corner. You need do nothing for it, because the
-Liberty arcs of the ``rgn*`` inputs already carry its lead.
+branch of their own that starts behind the tree's root buffer (in release
+1.1 at the ``clk`` pin) and arrives ahead of the mean, so that a 451 ps
+input budget leaves them both setup and hold. The specification derives
+this branch under *Clock tree*. The lead shrinks from SS to FF with the
+tree's delay, and the branch spreads over at most 4.8 ps at any corner. You
+need do nothing for it, because the Liberty arcs of the ``rgn*`` inputs
+already carry its lead.
 
 The updated extraction rules add a few ps of wire delay to each tree.
 
@@ -202,9 +241,10 @@ mean at every corner.
 
 Your clock tree should therefore deliver the edge at the ``clk`` pin
 earlier than at your own registers by the top's mean arrival in the tables
-above, and the budgets then read as plain shares of the period. Take the
-mean of the build whose views you integrate, because the ECO of T24 moves it
-by up to 3.6 ps. The Liberty views count the same insertion delay into their
+above (393.5 ps at SS in release 1.1, 544.7 ps in release 1.0), and the
+budgets then read as plain shares of the period. Take the mean of the build
+whose views you integrate, because the ECO of T24 moves it by up to
+3.6 ps. The Liberty views count the same insertion delay into their
 arcs. At SS, for example, ``puppi_top_SS.lib`` of T24 asks the
 ``rgn0_data[0]`` input to hold for about 435 ps after the edge at the
 ``clk`` pin, and gives ``rgn0_ready`` a clock-to-output delay of 614 ps
@@ -338,11 +378,15 @@ on the updated extraction.
    ========== ============= ============= ============= =============================
    ECO of E10 +12.6 ps      +12.6 ps      +4.8 ps       0 of 85,927 (0.00%)
    ECO of T24 -1.7 ps       +2.2 ps       +2.1 ps       7 of 62,169 (0.01%)
+   ECO of E14 +26.2 ps      +26.2 ps      +5.8 ps       0 of 81,013 (0.00%)
+   ECO of T29 +10.6 ps      +10.6 ps      +4.5 ps       1 of 63,294 (0.00%)
    ========== ============= ============= ============= =============================
 
 Setup is at SS and hold at FF, both from the flow's timing on the updated
 extraction. "Before" is the frozen layout on the updated rules, against
-+14.3 ps (E10) and +1.1 ps (T24) on the kit's own rules. The ECO of T24
++14.3 ps (E10), +1.1 ps (T24), +30.0 ps (E14) and +12.6 ps (T29) on the
+kit's own rules. The ECO of T29 moves the capture branch by one cell swap
+and changes nothing else. The ECO of T24
 swaps six input buffers of the regionizer data ports
 (``rgn1_data[10]``, ``rgn1_data[15]``, ``rgn2_data[22]``, ``rgn2_data[52]``,
 ``rgn2_data[55]`` and ``rgn5_data[17]``) from ``BUFx2`` LVT to ``BUFx2``
@@ -358,6 +402,20 @@ What was run
 
    * - check
      - result
+   * - sign-off of the engine, E14 (release 1.1)
+     - SIGNOFF PASS, also as a release run. Setup +30.3 ps at SS, hold
+       +5.7 ps at FF, IR drop 0.40%, 270 mW at TT in the workload.
+   * - sign-off of the top, T29 (release 1.1)
+     - SIGNOFF PASS. Setup +15.1 ps at SS on an egress ready input, hold
+       +4.2 ps at FF on a register port input, capture flops +37.9 ps of
+       setup at SS and +17.2 ps of hold at FF, IR drop 1.68%, 1.66 W at TT
+       in the workload with the engines.
+   * - sign-off of the ECO of E14 (EK5)
+     - Every check passes but the frozen comparison and its goal on the
+       changed share. Setup +27.1 ps at SS, hold +5.75 ps at FF.
+   * - flat timing of the views of E14 and T29, and of their ECO builds
+     - Passes in both modes at SS, TT and FF. Functional setup at SS is
+       +14.2 ps (+10.6 ps on the ECO chip) and hold at FF +4.3 ps (+4.6 ps).
    * - sign-off of the engine, E11
      - SIGNOFF PASS. Setup +14.6 ps at SS, hold +4.9 ps at FF, IR drop
        0.40%, 271 mW at TT in the workload.
@@ -389,10 +447,9 @@ What was run
 
 Not run or not yet seen:
 
-- the ECO of E11 is the frozen DEF byte for byte, which sign-off's frozen
-  comparison refuses as its start, and ``make eco-changes-engine`` stands
-  in for that comparison;
-- flat timing on the views of the ECO builds;
+- the ECOs of E11 and E14 are their frozen DEFs byte for byte, which
+  sign-off's frozen comparison refuses as its start, and
+  ``make eco-changes-engine`` stands in for that comparison;
 - static IR drop of the top with your own bumps, and of the chip;
 - DRC and LVS of the block placed in a chip, and timing against your clock
   tree;

@@ -597,7 +597,19 @@ The top's registers reach a mean of 393.5 ps at SS in flat timing, and
 the capture flops keep +37.3 ps of setup at SS and +17.0 ps of hold at
 FF. The mean stays above the aim of 350 ps, because the top's own SLVT
 register tree reaches its registers at about 429 ps late at the tree
-stage, later than the engines' registers.
+stage, later than the engines' registers. The tree builder gives every
+register 12 to 13 levels. Larger leaf clusters take out levels (384.3 ps
+late at SS in the final report with clusters of 40), but they move the
+register tree's delay from wire into cell delay, which shrinks more at FF
+than the capture branch's, and the capture flops' hold at FF then falls
+to +7.0 ps in the flow. The window is the aim that the mean serves, so
+the tree of T28 stands (``runs/top_register_tree_1.rst``).
+
+The setup margin of about 15 ps at sign-off (section *Sizes and margins*)
+is kept by the top's timing ECO, which swaps the logic cells of every path
+under 15 ps to their SLVT twins. Run T29 is T28 with this ECO: 17 cells
+swapped, +12.6 ps of setup in the final report and +14.2 ps in flat
+timing at SS.
 
 Sizes and margins
 -----------------

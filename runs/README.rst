@@ -25,7 +25,10 @@ byte.
 E14 and T28 are the first build of the clock plan of release 1.1, made
 with ``make top`` from the working tree that became commit 6e87fe0, on
 the placement of E12 for the engine and from synthesis for the top, and
-EK5 and TK5 their kit-update ECO (``make eco``).
+EK5 and TK5 their kit-update ECO (``make eco``). T29 is T28's routed
+database with the timing ECO of commit bfa03c1, which swaps the logic of
+paths under the 15 ps setup margin to SLVT, and TK6 its kit-update ECO;
+the ECO of E14 in that build is EK5 byte for byte.
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -86,6 +89,8 @@ overflow of T8 to T22 was not read off.
    T28   top    routing    +4.3     0        +4.3      n/a      0     152,622 (86%)   trunk, capture branch at clk
    EK5   engine kit ECO    +26.2    0        +5.8      n/a      0     16,893 (73%)    kit update of E14
    TK5   top    kit ECO    +3.2     0        +4.5      n/a      0     152,622 (86%)   kit update of T28
+   T29   top    routing    +12.6    0        +4.3      n/a      0     152,622 (86%)   ECO swaps under the margin
+   TK6   top    kit ECO    +10.6    0        +4.5      n/a      0     152,622 (86%)   kit update of T29
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -136,6 +141,11 @@ Records
   and T-G routed.
 - ``clock_insertion_4.rst``: the first build of release 1.1, runs E14 and
   T28, with the rebuilt reset distribution and flat timing.
+- ``top_register_tree_1.rst``: the depth of the top's register tree, the
+  trials on its leaf clusters and why T28's tree stands, and the setup
+  margin closed in the timing ECO (run T29).
+- ``signoff_3.rst``: the sign-off of release 1.1 (E14, T29, EK5, TK6),
+  with excerpts of its reports.
 
 Pictures
 --------
@@ -143,5 +153,4 @@ Pictures
 ``puppi_engine.png`` shows the engine of run E12 as its floorplan: the
 placement density in grey, and the 24 register-file banks and the two
 ping-pong stores outlined and labelled by instance. ``puppi_top.png``
-shows the routed top of run T24 without the power grid, which is also the
-layout of T25 to T27. You rebuild them with ``make pictures``.
+shows the routed top of run T29 without the power grid. You rebuild them with ``make pictures``.

@@ -15,46 +15,46 @@ puppi_engine,timed_endpoints,89556
 puppi_engine,wire_length_um,544926
 puppi_engine_eco,bench_cycles_per_event,648
 puppi_engine_eco,bench_latency_cycles,702
-puppi_engine_eco,cell_area_um2,14094.1
+puppi_engine_eco,cell_area_um2,13621
 puppi_engine_eco,core_area_um2,23019.8
 puppi_engine_eco,die_area_um2,23698.2
 puppi_engine_eco,excepted_endpoints,0
 puppi_engine_eco,exceptions,2
-puppi_engine_eco,hold_slack_ns,0.004857
+puppi_engine_eco,hold_slack_ns,0.005747
 puppi_engine_eco,period_ns,0.6944
-puppi_engine_eco,power_mw,271.433
-puppi_engine_eco,setup_slack_ns,0.012954
+puppi_engine_eco,power_mw,270.625
+puppi_engine_eco,setup_slack_ns,0.02708
 puppi_engine_eco,synth_cells,69191
 puppi_engine_eco,timed_endpoints,89556
-puppi_engine_eco,wire_length_um,548606
+puppi_engine_eco,wire_length_um,544926
 puppi_top,bench_cycles_per_event,648
 puppi_top,bench_latency_cycles,702
-puppi_top,cell_area_um2,10033.1
+puppi_top,cell_area_um2,10135.8
 puppi_top,core_area_um2,176726
 puppi_top,die_area_um2,178549
 puppi_top,excepted_endpoints,332
 puppi_top,exceptions,6
-puppi_top,hold_slack_ns,0.00201
+puppi_top,hold_slack_ns,0.004244
 puppi_top,max_delays_ns,0.6944
 puppi_top,period_ns,0.6944
-puppi_top,power_mw,1665.42
-puppi_top,setup_slack_ns,0.00324
-puppi_top,synth_cells,32492
+puppi_top,power_mw,1658.8
+puppi_top,setup_slack_ns,0.015076
+puppi_top,synth_cells,32422
 puppi_top,timed_endpoints,64498
-puppi_top,wire_length_um,593331
+puppi_top,wire_length_um,586910
 puppi_top_eco,bench_cycles_per_event,648
 puppi_top_eco,bench_latency_cycles,702
-puppi_top_eco,cell_area_um2,10033.1
-puppi_top_eco,changed_cells_pct,0.0112594
+puppi_top_eco,cell_area_um2,10135.8
+puppi_top_eco,changed_cells_pct,0.00157993
 puppi_top_eco,core_area_um2,176726
 puppi_top_eco,die_area_um2,178549
 puppi_top_eco,excepted_endpoints,332
 puppi_top_eco,exceptions,6
-puppi_top_eco,hold_slack_ns,0.002156
+puppi_top_eco,hold_slack_ns,0.00452
 puppi_top_eco,max_delays_ns,0.6944
 puppi_top_eco,period_ns,0.6944
-puppi_top_eco,power_mw,1667.59
-puppi_top_eco,setup_slack_ns,0.003418
-puppi_top_eco,synth_cells,32492
+puppi_top_eco,power_mw,1660.98
+puppi_top_eco,setup_slack_ns,0.011123
+puppi_top_eco,synth_cells,32422
 puppi_top_eco,timed_endpoints,64498
-puppi_top_eco,wire_length_um,593334
+puppi_top_eco,wire_length_um,586910

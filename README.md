@@ -12,40 +12,36 @@ macros each (156 in all).
 
 ![Routed top level](runs/puppi_top.png)
 
-The signed-off release is 1.0. Its figures come from runs E11 (engine) and T25 (top)
-and their kit-update ECO builds EK2 and TK2, one `make -j2 signoff` from
-an empty build folder on commit c739cdb (`runs/signoff_1.rst`). A release
-run with `--release` (`make -j2 signoff SIGNOFF_RELEASE=--release`, from
-an empty build folder on commit 6ac61b2, runs E13, T27, EK4 and TK4)
-rebuilt the same layouts byte for byte and signed off the engine and the
-top with `--release`, and a whole sign-off of the top's ECO on that build
-followed (`runs/signoff_2.rst`). Release 1.0 is commit 6ac61b2 (its
-documents end at d081653): you rebuild it by checking that commit out and
+The signed-off release is 1.1. Its figures come from runs E14 (engine)
+and T29 (top) and their kit-update ECO builds EK5 and TK6, each signed off
+alone on one build folder (`runs/signoff_3.rst`). Its flow is that of
+commit bfa03c1: you rebuild it by checking that commit out and running
+`make -j2 signoff`. Release 1.1 cuts the clock insertion at both levels
+and widens the regionizer capture window to +37.9 ps of setup at SS and
++17.2 ps of hold at FF at sign-off (section *Release 1.1*).
+
+Release 1.0 is commit 6ac61b2 (its documents end at d081653), with runs
+E11 to E13 and T25 to T27 and their ECO builds (`runs/signoff_1.rst`,
+`runs/signoff_2.rst`). You rebuild it by checking that commit out and
 running `make -j2 signoff`.
 
-The flow on this branch carries the first build of release 1.1's clock
-plan (runs E14 and T28, section *Release 1.1* below), which is not signed
-off.
-
-The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E11, and
-E13 with `--release`) and at `puppi_top` (T25, and T27 with `--release`),
-and every one of the project's own checks passes, flat timing of the
-frozen and the ECO chip included. The kit-update ECO is **not signed
-off**, because the sign-off command refuses it. The kit update leaves the
-engine unchanged, so the engine's ECO layout is the frozen layout byte for
-byte. The frozen check refuses that DEF as its own start ("frozen.start is
-the final layout itself"), cannot read the frozen database instead
-("incompatible database schema revision 0.139 > 0.129"), and so gives the
-goal on the changed share no figure. These two items stay in
-`signoff/pending` as `tool:` rows, with `make eco-changes-engine` standing
-in: 0 of 85,927 standard cells changed, no banned cell, and no macro, pin
-or outline moved. Every other check of the engine's ECO build passes (EK4:
-28 passed). The top's ECO build passes every check but levels, which
-reads the engine's ECO run (TK4 signed off whole: 30 passed, open:
-levels), and `make eco-changes-top` counts 7 of 62,169 cells changed
-(0.01%). The sign-off command was tried again on both rows at version
-1.6d and stopped with the same two lines. `make ci` passed in a clean
-clone on commit fb968c6, which holds the code of 6ac61b2.
+The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E14 with
+`--record` and with `--release`) and at `puppi_top` (T29 with
+`--record`), and every one of the project's own checks passes, flat
+timing of the frozen and the ECO chip included. The kit-update ECO is
+**not signed off**, because the sign-off command refuses it. The kit
+update leaves the engine unchanged, so the engine's ECO layout is the
+frozen layout byte for byte. The frozen check refuses that DEF as its own
+start ("frozen.start is the final layout itself"), cannot read the frozen
+database instead ("incompatible database schema revision 0.139 > 0.129"),
+and so gives the goal on the changed share no figure. These two items stay
+in `signoff/pending` as `tool:` rows, with `make eco-changes-engine`
+standing in: 0 of 81,013 standard cells changed, no banned cell, and no
+macro, pin or outline moved. Every other check of the engine's ECO build
+passes (EK5: 27 passed). The top's ECO build changes 1 of 63,294 cells
+(TK6) and passes every check but levels, which reads the engine's ECO run
+(29 passed). The sign-off command was tried again on both rows at version 1.6d
+on release 1.1 and stopped with the same two lines.
 
 ## Targets and results of release 1.0
 
@@ -165,33 +161,32 @@ DR-20 in the review table.
 
 Release 1.1 cuts the clock insertion at both levels to widen the
 regionizer capture window (the specification's section *Clock plan of
-release 1.1*, DR-23 to DR-29 in the review table). Its first build is runs
-E14 and T28 on commit 6e87fe0, made with `make top` and judged by the
-flow's final reports, the project's flat timing and checks, and a
-sign-off run of each level. It is not signed off. The engine gives
-`SIGNOFF PASS` on E14 in a run with `--record`, which wrote its new
-figures to `runs/signoff.csv`. The top passes every check on T28 but
-levels, which had read an earlier engine run that failed only its record
-(`runs/clock_insertion_4.rst`). `make ci` passed on it in
-a clean clone (commit 6e87fe0, 2,982 s), and its runs E14 and T28 are
-rebuilt there byte for byte.
+release 1.1*, DR-23 to DR-29 in the review table). Its build is runs E14
+and T28 of commit 6e87fe0 (`runs/clock_insertion_4.rst`), with the top's
+timing ECO of commit bfa03c1 on T28's routed database as T29
+(`runs/top_register_tree_1.rst`), and the kit-update ECO builds EK5 and
+TK6. Each configuration was signed off alone on that build
+(`runs/signoff_3.rst`).
 
-| figure | release 1.0 (E13, T27) | release 1.1 build (E14, T28) | aim |
+| figure | release 1.0 (E13, T27) | release 1.1 (E14, T29) | aim |
 |---|---|---|---|
 | engine insertion, late SS, routed | 284.1 ps | 198.8 ps | about 230 ps |
 | engine clock pins, late SS | 253.9 to 267.3 ps | 169.3 to 177.9 ps | within 5 ps |
 | top register mean at SS (flat timing) | 544.7 ps | 393.5 ps | at most about 350 ps |
-| capture flops, setup at SS (flat timing) | +3.4 ps | +37.3 ps | at least 15 ps |
-| capture flops, hold at FF (flat timing) | +6.0 ps | +17.0 ps | at least 15 ps |
-| flat timing, setup at SS and hold at FF | +3.4 and +2.0 ps | +6.0 and +4.3 ps | slack ≥ 0 |
-| engine, setup and hold (final report) | +14.3 and +5.0 ps | +30.0 and +5.7 ps | slack ≥ 0 |
-| top, setup and hold (final report) | +1.1 and +2.0 ps | +4.3 and +4.3 ps | slack ≥ 0 |
+| capture flops, setup at SS (sign-off) | +3.2 ps | +37.9 ps | at least 15 ps |
+| capture flops, hold at FF (sign-off) | +6.3 ps | +17.2 ps | at least 15 ps |
 | engine, setup at SS and hold at FF (sign-off) | +14.6 and +4.9 ps | +30.3 and +5.7 ps | slack ≥ 0 |
-| top, setup at SS and hold at FF (sign-off) | +3.2 and +2.0 ps | +6.5 and +4.2 ps | slack ≥ 0 |
-| static IR drop summed (VSS) | 2.05% | 2.06% | 3% |
-| engine power in the workload | 271 mW | 270 mW | none set |
+| top, setup at SS and hold at FF (sign-off) | +3.2 and +2.0 ps | +15.1 and +4.2 ps | slack ≥ 0, margin about 15 ps |
+| flat timing, setup at SS and hold at FF | +3.4 and +2.0 ps | +14.2 and +4.3 ps | slack ≥ 0 |
+| engine ECO, setup at SS and hold at FF (sign-off) | +12.95 and +4.86 ps | +27.08 and +5.75 ps | slack ≥ 0 |
+| top ECO, setup at SS and hold at FF (sign-off) | +3.4 and +2.2 ps | +11.1 and +4.5 ps | slack ≥ 0 |
+| top ECO, capture flops setup at SS and hold at FF (sign-off) | not read | +38.3 and +18.2 ps | at least 15 ps |
 | kit-update ECO, changed cells | engine 0, top 7 | engine 0 of 81,013, top 1 of 63,294 | ≤ 8% |
+| ECO chip, flat setup at SS and hold at FF | +2.4 and +2.2 ps | +10.6 and +4.6 ps | slack ≥ 0 |
 | ECO chip, capture flops setup at SS and hold at FF (flat timing) | +2.5 and +7.4 ps | +38.0 and +18.3 ps | at least 15 ps |
+| static IR drop summed (VSS) | 2.05% | 2.06% | 3% |
+| SLVT share, engine, top and chip | 1.5%, 6.0%, 2.0% | 3.5%, 10.2%, 4.3% | ≤ 35% |
+| engine power in the workload | 271 mW | 270 mW | none set |
 
 The engine's tree is built from SLVT buffers, and each row of macros has
 a tree of its own from `clk` (`runs/clock_insertion_2.rst`). At the top a
@@ -199,18 +194,22 @@ placed SLVT trunk drives the six engine pins, the register tree is delayed
 to the engines' registers, and the capture branch starts at `clk` ahead
 of that delay (`runs/clock_insertion_3.rst`). The core reset's
 distribution is rebuilt from chains of strong buffers
-(`runs/clock_insertion_4.rst`).
+(`runs/clock_insertion_4.rst`). The top's timing ECO swaps the logic of
+every path under the 15 ps setup margin to SLVT (17 cells in T29).
 
 Open in release 1.1:
-- The release run: one `make -j2 signoff` from an empty build folder with
-  `--record`, then with `--release`, and sign-off of both ECO builds.
-- The top's register mean (393.5 ps) stays above the aim. Its own register
-  tree now arrives later than the engines' registers, so the tree must be
-  made shallower to go further.
+- No `make -j2 signoff` from an empty build folder was made on release
+  1.1. The CI test command rebuilds E14 and T28 byte for byte, and T29 is
+  T28 with the timing ECO that `make top` now runs.
+- The top's register mean (393.5 ps) stays above the aim of about 350 ps.
+  Leaf clusters of 40 took it to 384.3 ps late at SS in the final report
+  (against 421.1 ps), but the capture flops' hold at FF then fell to
+  +7.0 ps in the flow, so T28's tree stands. A capture branch that scales
+  like a shallower register tree was not tried.
 - The router writes the trunk's double width as taper, and the engine pins
   spread over 8.6 ps at SS, against the plan's 5 ps (DR-26).
-- The top's setup margin (+6.5 ps at sign-off, on an egress ready input)
-  is short of the 15 ps that the specification leaves for the kit update.
+- The paths still under 15 ps of setup in the flow start at the
+  `outK_ready` inputs and pass hold buffers, which the swaps leave alone.
 
 ## Using the repository
 
