@@ -251,7 +251,8 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        last delay cell is sized. Flat timing of E14 in T28 gives the capture
        flops +37.3 ps of setup at SS and +17.0 ps of hold at FF
        (``runs/clock_insertion_4.rst``). Sign-off of T29 gives them +37.9 ps
-       of setup at SS and +17.2 ps of hold at FF (``runs/signoff_3.rst``)
+       of setup at SS and +17.2 ps of hold at FF (``runs/signoff_3.rst``), and
+       ``runs/top_capture_window_2.rst`` gives the budget term by term
    * - DR-24
      - The plan took the lead at FF as 0.36 of the lead at SS, as measured on
        the branch of release 1.0. With a lead of 110 ps the hold slack at FF

@@ -605,6 +605,13 @@ than the capture branch's, and the capture flops' hold at FF then falls
 to +7.0 ps in the flow. The window is the aim that the mean serves, so
 the tree of T28 stands (``runs/top_register_tree_1.rst``).
 
+On the routed layouts the reference register is clocked at about 400 ps
+nominal at SS, and the capture branch keeps a nominal lead of 95.6 ps at
+SS and 45.6 ps at FF. With OCV that is 130.9 ps at SS and 22.3 ps at FF,
+108.6 ps apart against 150.5 ps in release 1.0, which leaves the capture
+flops +37.4 ps of setup and +17.0 ps of hold in flat timing of T29
+(``runs/top_capture_window_2.rst``).
+
 The setup margin of about 15 ps at sign-off (section *Sizes and margins*)
 is kept by the top's timing ECO, which swaps the logic cells of every path
 under 15 ps to their SLVT twins. Run T29 is T28 with this ECO: 17 cells

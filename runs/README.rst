@@ -146,6 +146,8 @@ Records
   margin closed in the timing ECO (run T29).
 - ``signoff_3.rst``: the sign-off of release 1.1 (E14, T29, EK5, TK6),
   with excerpts of its reports.
+- ``top_capture_window_2.rst``: the budget of the regionizer capture
+  window of T29 against that of T24, term by term.
 
 Pictures
 --------

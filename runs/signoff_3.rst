@@ -6,7 +6,9 @@ run E14, the top of run T29, and their kit-update ECO builds EK5 and TK6.
 E14 and T28 are the build of commit 6e87fe0, which the CI test command
 rebuilt byte for byte in a clean clone. T29 is T28's routed database with
 the timing ECO of commit bfa03c1 (``top_register_tree_1.rst``), and EK5
-and TK6 are ``make eco`` on E14 and T29. Each configuration was run alone
+and TK6 are ``make eco`` on E14 and T29. The CI test command, run in a
+clean clone of commit bfa03c1 (2,615 s), rebuilt the DEFs of E14 and T29
+byte for byte. Each configuration was run alone
 with ``signoff run ... -j 8``, because two runs side by side have filled
 the machine's 48 GB. No ``make -j2 signoff`` from an empty build folder
 was made on release 1.1.

@@ -193,6 +193,8 @@ foreach {edge delay} {setup max hold min} {
   }
   dict set capture $edge [get_property $path slack]
   dict set capture ${edge}_pin [get_full_name [get_property $path endpoint]]
+  report_checks -to $capture_pins -path_delay $delay -group_path_count 1 -format full_clock_expanded \
+    -fields {slew capacitance fanout input_pin} > $reports/${mode}_${corner}_capture_$edge.txt
 }
 puts [format "flat: capture flops (%d) at %s: setup %.1f ps at %s, hold %.1f ps at %s" \
   [llength $capture_pins] $corner [dict get $capture setup] [dict get $capture setup_pin] \

@@ -18,7 +18,8 @@ alone on one build folder (`runs/signoff_3.rst`). Its flow is that of
 commit bfa03c1: you rebuild it by checking that commit out and running
 `make -j2 signoff`. Release 1.1 cuts the clock insertion at both levels
 and widens the regionizer capture window to +37.9 ps of setup at SS and
-+17.2 ps of hold at FF at sign-off (section *Release 1.1*).
++17.2 ps of hold at FF at sign-off (section *Release 1.1*,
+`runs/top_capture_window_2.rst`).
 
 Release 1.0 is commit 6ac61b2 (its documents end at d081653), with runs
 E11 to E13 and T25 to T27 and their ECO builds (`runs/signoff_1.rst`,
@@ -40,8 +41,10 @@ standing in: 0 of 81,013 standard cells changed, no banned cell, and no
 macro, pin or outline moved. Every other check of the engine's ECO build
 passes (EK5: 27 passed). The top's ECO build changes 1 of 63,294 cells
 (TK6) and passes every check but levels, which reads the engine's ECO run
-(29 passed). The sign-off command was tried again on both rows at version 1.6d
-on release 1.1 and stopped with the same two lines.
+(29 passed). The sign-off command was tried again on both rows at
+version 1.6d on release 1.1 and stopped with the same two lines. `make ci`
+passed in a clean clone on commit bfa03c1 (2,615 s) and rebuilt the DEFs
+of E14 and T29 byte for byte.
 
 ## Targets and results of release 1.0
 
@@ -199,8 +202,9 @@ every path under the 15 ps setup margin to SLVT (17 cells in T29).
 
 Open in release 1.1:
 - No `make -j2 signoff` from an empty build folder was made on release
-  1.1. The CI test command rebuilds E14 and T28 byte for byte, and T29 is
-  T28 with the timing ECO that `make top` now runs.
+  1.1. The CI test command rebuilds the DEFs of E14 and T29 byte for byte
+  from an empty build folder, and each configuration was signed off alone
+  on a build of the same DEFs.
 - The top's register mean (393.5 ps) stays above the aim of about 350 ps.
   Leaf clusters of 40 took it to 384.3 ps late at SS in the final report
   (against 421.1 ps), but the capture flops' hold at FF then fell to
