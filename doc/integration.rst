@@ -406,7 +406,7 @@ What was run
      - SIGNOFF PASS, also as a release run. Setup +30.3 ps at SS, hold
        +5.7 ps at FF, IR drop 0.40%, 270 mW at TT in the workload.
    * - sign-off of the top, T29 (release 1.1)
-     - SIGNOFF PASS. Setup +15.1 ps at SS on an egress ready input, hold
+     - SIGNOFF PASS, also as a release run. Setup +15.1 ps at SS on an egress ready input, hold
        +4.2 ps at FF on a register port input, capture flops +37.9 ps of
        setup at SS and +17.2 ps of hold at FF, IR drop 1.68%, 1.66 W at TT
        in the workload with the engines.

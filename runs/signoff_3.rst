@@ -22,10 +22,12 @@ Verdicts
    SIGNOFF PASS puppi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults           (E14, --release, 2,698 s)
    SIGNOFF OPEN puppi_engine_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record   (EK5, --record, 2,905 s)
    SIGNOFF PASS puppi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record              (T29, --record, 3,675 s)
+   SIGNOFF PASS puppi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                      (T29, --release, 3,767 s)
    SIGNOFF OPEN puppi_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record   (TK6, --record, 3,575 s)
 
-The engine's release run compares its 14 figures with ``runs/signoff.csv``
-and passes them all (``"release": true`` in its report). The record runs
+The release runs of the engine and the top compare their figures with
+``runs/signoff.csv`` (14 and 17 items) and pass them all (``"release":
+true`` in both reports). The record runs
 wrote the figures of E14, EK5, T29 and TK6 to ``runs/signoff.csv``.
 
 The top's ECO passes its frozen check (pins, pin order and outline

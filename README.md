@@ -28,7 +28,7 @@ running `make -j2 signoff`.
 
 The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E14 with
 `--record` and with `--release`) and at `puppi_top` (T29 with
-`--record`), and every one of the project's own checks passes, flat
+`--record` and with `--release`), and every one of the project's own checks passes, flat
 timing of the frozen and the ECO chip included. The kit-update ECO is
 **not signed off**, because the sign-off command refuses it. The kit
 update leaves the engine unchanged, so the engine's ECO layout is the
