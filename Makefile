@@ -478,7 +478,8 @@ ci-checks: ci-flow
 # its levels check reads. When recording (SIGNOFF_FLAGS=--record), the
 # engine's ECO waits for the frozen engine too, so that with make -j2 no two
 # runs end together and write the record at once. Otherwise both engines
-# run first and then both tops.
+# run first. The top's ECO run always waits for the frozen top's run: one
+# top's run peaks near 29 GB, so two side by side overrun a 48 GB machine.
 # SIGNOFF_RELEASE=--release adds the release bars to the frozen levels
 # alone, because the ECO configurations keep open rows.
 SIGNOFF_FLAGS ?=
@@ -497,7 +498,7 @@ signoff-top: signoff-engine top gds-top
 signoff-engine-eco: $(if $(findstring --record,$(SIGNOFF_FLAGS)),signoff-engine) eco-engine
 	signoff run signoff/puppi_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco: signoff-engine-eco eco-top
+signoff-top-eco: signoff-engine-eco eco-top | signoff-top
 	signoff run signoff/puppi_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
