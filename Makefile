@@ -475,30 +475,38 @@ ci-checks: ci-flow
 
 # Every level and the ECO, each signed off, then the project's own checks
 # on the routed layouts. Each top's run waits for its engine's run, which
-# its levels check reads. When recording (SIGNOFF_FLAGS=--record), the
-# engine's ECO waits for the frozen engine too, so that with make -j2 no two
-# runs end together and write the record at once. Otherwise both engines
-# run first. The top's ECO run always waits for the frozen top's run: one
-# top's run peaks near 29 GB, so two side by side overrun a 48 GB machine.
+# its levels check reads. `make signoff` runs the four one at a time
+# (SIGNOFF_ORDER=1: engine, engine ECO, top, top ECO), while the flow may
+# build the next level beside a run: two runs side by side overran the
+# 48 GB of this machine (an engine's run was killed for memory beside the
+# engine ECO's run, and one top's run peaks near 29 GB). When recording
+# (SIGNOFF_FLAGS=--record), the engine's ECO needs the frozen engine's run
+# too, so that no two runs write the record at once.
 # SIGNOFF_RELEASE=--release adds the release bars to the frozen levels
 # alone, because the ECO configurations keep open rows.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RELEASE ?=
+SIGNOFF_ORDER ?=
 
-signoff: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
+.PHONY: signoff-levels
+
+signoff:
+	$(MAKE) signoff-levels SIGNOFF_ORDER=1
 	$(MAKE) checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
 	$(MAKE) flat-timing-eco CHECK_ODB=6_final CHECK_DEF=final
+
+signoff-levels: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 
 signoff-engine: engine gds-engine
 	signoff run signoff/puppi_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 
-signoff-top: signoff-engine top gds-top
+signoff-top: signoff-engine top gds-top $(if $(SIGNOFF_ORDER),| signoff-engine-eco)
 	signoff run signoff/puppi_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_RELEASE)
 
-signoff-engine-eco: $(if $(findstring --record,$(SIGNOFF_FLAGS)),signoff-engine) eco-engine
+signoff-engine-eco: $(if $(findstring --record,$(SIGNOFF_FLAGS)),signoff-engine) eco-engine $(if $(SIGNOFF_ORDER),| signoff-engine)
 	signoff run signoff/puppi_engine_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
-signoff-top-eco: signoff-engine-eco eco-top | signoff-top
+signoff-top-eco: signoff-engine-eco eco-top $(if $(SIGNOFF_ORDER),| signoff-top)
 	signoff run signoff/puppi_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
