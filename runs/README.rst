@@ -148,6 +148,9 @@ Records
   with excerpts of its reports.
 - ``top_capture_window_2.rst``: the budget of the regionizer capture
   window of T29 against that of T24, term by term.
+- ``top_register_mean_1.rst``: the floor that the engines' registers and
+  the lag set under the top's register mean in release 1.1, read from the
+  reports of T28 and T29.
 
 Pictures
 --------
