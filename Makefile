@@ -453,6 +453,14 @@ check-ir-sum-fault:
 	  > $(FAULTS)/puppi_top/report.json
 	@$(call expect_failure,python3 scripts/check_ir_sum.py --engine $(FAULTS)/puppi_engine/report.json --top $(FAULTS)/puppi_top/report.json,$(FAULTS)/ir_sum.log,FAIL all rails: engine 0.580% \+ top 2.610%)
 
+# Stage by stage arrival of the top's engine trunk on the routed layout at
+# SS, a report that judges nothing. A session that writes no report fails.
+.PHONY: report-trunk
+report-trunk:
+	@$(call stage_env,top) CORNERS=SS $(call PLACE_ROUTE,scripts/trunk_stages.tcl) > $(BUILD)/top/trunk_stages.log 2>&1; \
+	  status=$$?; grep "^trunk:" $(BUILD)/top/trunk_stages.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^trunk: wrote" $(BUILD)/top/trunk_stages.log; then echo "trunk: FAIL, see $(BUILD)/top/trunk_stages.log"; exit 1; fi
+
 # Continuous integration and sign-off
 
 SIGNOFF_CI := $(BUILD)/signoff_ci

@@ -6,8 +6,9 @@ SS and reaches 393.5 ps (flat timing of T29, nominal, the basis of the
 port budgets). ``top_register_tree_1.rst`` traces the register tree's
 depth and the trials on it. This record reads the same reports for the
 floor below which no register tree can take the mean, because the tree is
-delayed to a target. No run was made for it: every figure comes from the
-reports of T28 and T29 and from the hand-off views of E14.
+delayed to a target. No new layout was made for it: every figure comes from
+the reports of T28 and T29, the hand-off views of E14 and one timing
+report of T29's routed trunk.
 
 How the target is set
 ---------------------
@@ -52,6 +53,38 @@ derates. A register tree that reached its target exactly would leave the
 mean at about 375.8 ps, 25.8 ps above the aim. The target itself, the
 engines' registers plus 20 ps, has to come down by that much.
 
+Where the trunk's time goes
+---------------------------
+
+``make report-trunk`` (``scripts/trunk_stages.tcl``) reads the routed
+database of T29 and its extraction at SS, one corner in the session, and
+writes each trunk cell's input and output arrival and slew, each trunk
+net's routed length and the engine pins' arrival to
+``reports/trunk_stages.txt``. Late at SS, with the derates:
+
+.. table:: The routed trunk of T29, late at SS
+
+   ===================================== ============== ============ ==============
+   stage                                 length (µm)    delay (ps)   arrival (ps)
+   ===================================== ============== ============ ==============
+   port to the root's input              n/a            14.5         14.5
+   root, ``BUFx12f_ASAP7_75t_SL``        n/a            21.4         35.9
+   spine to the hub (slew 68.8 ps)       146.1          21.7         57.6
+   hub, ``BUFx12f_ASAP7_75t_SL``         n/a            28.1         85.7
+   hub to the south and north branches   135.9          9.2, 9.8     94.9, 95.5
+   branch, ``BUFx12f_ASAP7_75t_SL``      n/a            24.3, 24.7   119.6, 119.8
+   branch to the arms                    138.1, 140.1   9.2 to 14.6  128.8 to 134.4
+   arm, ``BUFx12f`` or ``BUFx16f`` SLVT  n/a            22.7 to 25.1 153.8 to 158.0
+   arm to the engine pin (slew 50 to 66) 106.5 to 109.3 14.9 to 20.1 169.3 to 177.9
+   ===================================== ============== ============ ==============
+
+The four buffers take about 98 ps and the wires about 60 ps. The spine is
+the longest net and the weakest link: the root drives 146 µm, and the hub
+sees a slew of 68.8 ps and is the slowest stage (28.1 ps). The arms end
+107 to 109 µm from their pins, which gives the pins a slew of 50 to
+66 ps: at 58 ps the engine's view gives 211.7 ps of insertion, against
+205.8 ps at a 20 ps slew.
+
 Where the 26 ps could come from
 -------------------------------
 
@@ -64,9 +97,13 @@ Where the 26 ps could come from
   of it wire (``clock_insertion_1.rst``: of T-A's 133 ps, 40 ps on the
   spine and 44 ps in the row branch).
 - The pin's slew. The arms reach the engine pins with a slew of 70 to
-  74 ps at the tree stage. The view's insertion is 213.4 ps at 72.5 ps
-  and 205.8 ps at 20 ps, so arm buffers placed beside the pins would take
-  about 8 ps off the target.
+  74 ps at the tree stage and 50 to 66 ps routed. The view's insertion is
+  213.4 ps at 72.5 ps and 205.8 ps at 20 ps, so arm buffers placed beside
+  the pins would take about 6 to 8 ps off the target, less what the
+  longer branch nets then add.
+- The spine. The root buffer drives 146 µm alone, and the hub behind it
+  is the slowest stage; a stronger root or a repeater half way is the
+  first place to look inside the trunk.
 - The engine's own tree. At 198.8 ps it is already below its aim of about
   230 ps, and each ps there costs a new hardened engine and a new
   sign-off of both levels.

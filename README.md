@@ -231,8 +231,9 @@ where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make ci` | the test command: function checks, coverage and mutants, the flow through routing and the timing ECO at both levels, early sign-off, floorplan and scan checks, equivalence |
 | `make engine`, `make top` | a level from synthesis to the routed layout and hand-off views (`make gds-engine`, `make gds-top` for the GDS) |
 | `make kit`, `make eco` | the updated kit copy and the kit-update ECO of both frozen levels, with views and GDS |
-| `make -j2 signoff` | every level and the ECO, `signoff run` on all four configurations (`SIGNOFF_FLAGS=--record` to record, `SIGNOFF_RELEASE=--release` for the release bars at both frozen levels), then the project's own checks and flat timing of the ECO chip (`make flat-timing-eco`) |
+| `make -j2 signoff` | every level and the ECO, `signoff run` on all four configurations one at a time while the flow builds beside them (`SIGNOFF_FLAGS=--record` to record, `SIGNOFF_RELEASE=--release` for the release bars at both frozen levels), then the project's own checks and flat timing of the ECO chip (`make flat-timing-eco`) |
 | `make checks` | floorplan and scan targets, scan shift, targets, routed flat timing, the IR sum and the four-state reset run |
+| `make report-trunk` | the routed top's engine trunk stage by stage at SS, with net lengths and pin slews (`reports/trunk_stages.txt`, a report that judges nothing) |
 | `make check-faults` | each of the project's own checks on a broken input, where it must fail |
 | `make equivalence-engine`, `make equivalence-top` | the last netlist of a level against its RTL |
 | `tests/run_bench.sh` | every bench run in the simulator, with a pass and fail count |
