@@ -149,8 +149,11 @@ Records
 - ``top_capture_window_2.rst``: the budget of the regionizer capture
   window of T29 against that of T24, term by term.
 - ``top_register_mean_1.rst``: the floor that the engines' registers and
-  the lag set under the top's register mean in release 1.1, read from the
-  reports of T28 and T29.
+  the lag set under the top's register mean in release 1.1, the routed
+  trunk stage by stage, and trunk trials F to J at the tree stage.
+- ``top_register_tree_2.rst``: leaf clusters of 64 with the register
+  tree's delay cell kept (trials K and L, L routed through the timing ECO,
+  flat timing and the kit-update ECO, not signed off).
 
 Pictures
 --------

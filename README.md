@@ -209,11 +209,16 @@ Open in release 1.1:
   Leaf clusters of 40 took it to 384.3 ps late at SS in the final report
   (against 421.1 ps), but the capture flops' hold at FF then fell to
   +7.0 ps in the flow, so T28's tree stands. A capture branch that scales
-  like a shallower register tree was not tried. No register tree can take
-  the mean below about 375.8 ps, because the tree is delayed to the
-  engines' registers (355.8 ps) plus the plan's 20 ps lag; the aim needs
-  the trunk, the pin slew, the engine's tree or the lag to give about
-  26 ps, and none of these was tried (`runs/top_register_mean_1.rst`).
+  like a shallower register tree was not tried. While the top keeps the
+  plan's 20 ps lag behind the engines' registers (355.8 ps), no register
+  tree takes the mean below about 375.8 ps, and five trunk trials at the
+  tree stage gave at most 11 ps of the 26 ps more that the aim needs
+  (`runs/top_register_mean_1.rst`). Trial L, leaf clusters of 64 with the
+  tree's delay cell kept, routed to a mean of 362.2 ps with the capture
+  flops at +26.7 ps of setup and +23.4 ps of hold in flat timing, but the
+  top's registers then lead the engines' by 2.3 ps instead of lagging by
+  20 ps, the chip's hold at FF falls to +2.9 ps, and L was not signed off
+  (`runs/top_register_tree_2.rst`).
 - The router writes the trunk's double width as taper, and the engine pins
   spread over 8.6 ps at SS, against the plan's 5 ps (DR-26).
 - The paths still under 15 ps of setup in the flow start at the
