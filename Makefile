@@ -330,6 +330,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed 
   cat $(2); if grep -qE "$(3)" $(2); then echo "$@: failed as expected"; else echo "$@: failed for another reason"; exit 1; fi
 
 .PHONY: checks check-faults check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top
+# The checks run one at a time, also under make -j: both scan checks write
+# the engine's netlist and the shared cell models in build/scan, and run
+# side by side one read the other's half-written Liberty.
+.NOTPARALLEL: checks check-faults
 .PHONY: check-targets flat-timing check-ir-sum check-floorplan-fault check-scan-fault check-targets-fault
 .PHONY: flat-timing-fault check-ir-sum-fault
 
@@ -482,7 +486,7 @@ ci-checks: ci-flow
 	$(MAKE) check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top
 
 # Every level and the ECO, each signed off, then the project's own checks
-# on the routed layouts. Each top's run waits for its engine's run, which
+# on the routed layouts, one at a time. Each top's run waits for its engine's run, which
 # its levels check reads. `make signoff` runs the four one at a time
 # (SIGNOFF_ORDER=1: engine, engine ECO, top, top ECO), while the flow may
 # build the next level beside a run: two runs side by side overran the
@@ -500,8 +504,8 @@ SIGNOFF_ORDER ?=
 
 signoff:
 	$(MAKE) signoff-levels SIGNOFF_ORDER=1
-	$(MAKE) checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
-	$(MAKE) flat-timing-eco CHECK_ODB=6_final CHECK_DEF=final
+	$(MAKE) -j1 checks eco-changes-engine eco-changes-top CHECK_ODB=6_final CHECK_DEF=final
+	$(MAKE) -j1 flat-timing-eco CHECK_ODB=6_final CHECK_DEF=final
 
 signoff-levels: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 
