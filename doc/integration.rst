@@ -8,19 +8,22 @@ hardened engine ``puppi_engine`` (194.184 µm by 122.040 µm, ``u_engine0`` to
 engines. Behaviour at the ports is defined in the *gannet-puppi interface*
 and the design in the *gannet-puppi specification*.
 
-The final layouts are run E10 of the engine and run T24 of the top. The
-``make signoff`` run from an empty build folder on commit c739cdb rebuilt
-them byte for byte as runs E11 and T25, and only the engine's abstract
-changed (its supply pins, see Power). The kit update is closed as an ECO on
-each of them, and every figure below names the layout it was taken on:
-E10, T24, ECO of E10 or ECO of T24, or the sign-off run that measured it.
+The final layouts of release 1.1 are run E14 of the engine and run T29 of
+the top. The release run from an empty build folder on commit cf2e61d
+rebuilt them byte for byte as runs E15 and T30. Release 1.0's layouts
+were E10 and T24, which the ``make signoff`` run on commit c739cdb rebuilt
+byte for byte as runs E11 and T25, with only the engine's abstract changed
+(its supply pins, see Power). The kit update is closed as an ECO on each
+of them, and every figure below names the layout it was taken on or the
+sign-off run that measured it.
 
 Hand-off views
 --------------
 
 Each level has two builds, and each build writes the same set of views into
 its own folder. The frozen build (``build/engine``, ``build/top``) is the
-routed and timing-repaired database of E10 or T24. The ECO build
+routed and timing-repaired database of E14 or T29 (E10 or T24 in
+release 1.0). The ECO build
 (``build/engine_eco``, ``build/top_eco``) starts from that database, applies
 the kit update and is extracted on the updated rules. The top needs the
 engine's views, so the engine is built first, and the ECO of the top reads
@@ -403,10 +406,12 @@ What was run
    * - check
      - result
    * - sign-off of the engine, E14 (release 1.1)
-     - SIGNOFF PASS, also as a release run. Setup +30.3 ps at SS, hold
+     - SIGNOFF PASS, also as a release run, and again as E15 in the
+       release run from an empty build folder. Setup +30.3 ps at SS, hold
        +5.7 ps at FF, IR drop 0.40%, 270 mW at TT in the workload.
    * - sign-off of the top, T29 (release 1.1)
-     - SIGNOFF PASS, also as a release run. Setup +15.1 ps at SS on an egress ready input, hold
+     - SIGNOFF PASS, also as a release run, and again as T30 in the release
+       run from an empty build folder. Setup +15.1 ps at SS on an egress ready input, hold
        +4.2 ps at FF on a register port input, capture flops +37.9 ps of
        setup at SS and +17.2 ps of hold at FF, IR drop 1.68%, 1.66 W at TT
        in the workload with the engines.

@@ -29,6 +29,9 @@ EK5 and TK5 their kit-update ECO (``make eco``). T29 is T28's routed
 database with the timing ECO of commit bfa03c1, which swaps the logic of
 paths under the 15 ps setup margin to SLVT, and TK6 its kit-update ECO;
 the ECO of E14 in that build is EK5 byte for byte.
+E15, T30, EK6 and TK7 are the release run of release 1.1, one ``make -j2
+signoff SIGNOFF_RELEASE=--release`` from an empty build folder on commit
+cf2e61d. Their DEFs equal those of E14, T29, EK5 and TK6 byte for byte.
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -91,6 +94,10 @@ overflow of T8 to T22 was not read off.
    TK5   top    kit ECO    +3.2     0        +4.5      n/a      0     152,622 (86%)   kit update of T28
    T29   top    routing    +12.6    0        +4.3      n/a      0     152,622 (86%)   ECO swaps under the margin
    TK6   top    kit ECO    +10.6    0        +4.5      n/a      0     152,622 (86%)   kit update of T29
+   E15   engine routing    +30.0    0        +5.7      n/a      0     16,893 (73%)    release run of release 1.1
+   T30   top    routing    +12.6    0        +4.3      n/a      0     152,622 (86%)   release run of release 1.1
+   EK6   engine kit ECO    +26.2    0        +5.8      n/a      0     16,893 (73%)    release run of release 1.1
+   TK7   top    kit ECO    +10.6    0        +4.5      n/a      0     152,622 (86%)   release run of release 1.1
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -145,7 +152,8 @@ Records
   trials on its leaf clusters and why T28's tree stands, and the setup
   margin closed in the timing ECO (run T29).
 - ``signoff_3.rst``: the sign-off of release 1.1 (E14, T29, EK5, TK6),
-  with excerpts of its reports.
+  with excerpts of its reports, and its release run from an empty build
+  folder (E15, T30, EK6, TK7).
 - ``top_capture_window_2.rst``: the budget of the regionizer capture
   window of T29 against that of T24, term by term.
 - ``top_register_mean_1.rst``: the floor that the engines' registers and

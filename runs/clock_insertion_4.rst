@@ -205,7 +205,9 @@ Not checked
 - The top was not signed off again after the engine's record run, so its
   levels check has not been seen to pass.
 - Both ECO builds were not signed off in this record, and no run of
-  ``make -j2 signoff`` from an empty build folder was made on release 1.1.
+  ``make -j2 signoff`` from an empty build folder was made on release 1.1
+  here (it was made later as runs E15, T30, EK6 and TK7,
+  ``signoff_3.rst``).
   A sign-off of EK5 was started beside a first record run of E14, and the
   kernel killed both when the two filled the machine's 48 GB (after 1,416
   and 1,630 s), so neither gave a verdict.

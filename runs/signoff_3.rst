@@ -10,8 +10,8 @@ and TK6 are ``make eco`` on E14 and T29. The CI test command, run in a
 clean clone of commit bfa03c1 (2,615 s), rebuilt the DEFs of E14 and T29
 byte for byte. Each configuration was run alone
 with ``signoff run ... -j 8``, because two runs side by side have filled
-the machine's 48 GB. No ``make -j2 signoff`` from an empty build folder
-was made on release 1.1.
+the machine's 48 GB. The release run from an empty build folder follows
+at the end (runs E15, T30, EK6 and TK7).
 
 Verdicts
 --------
@@ -109,3 +109,62 @@ Top ECO (TK6, updated rules)::
    engine power in the workload             271 mW           270 mW
    top power with the engines               1.67 W           1.66 W
    ======================================== ================ ================
+
+Release run from an empty build folder
+--------------------------------------
+
+A first ``make -j2 signoff SIGNOFF_RELEASE=--release`` from an empty
+build folder, on commit 0cc9bea, ran the engine's and the engine ECO's
+sign-offs side by side, as the Makefile then did with ``-j2``. The
+machine's memory ran out about 20 minutes in (48.2 GB in use) and the kernel
+stopped the engine's run. The Makefile now runs the four sign-offs one
+at a time (engine, engine ECO, top, top ECO) while the flow builds the
+next level beside them.
+
+The release run is one ``make -j2 signoff SIGNOFF_RELEASE=--release``
+from an empty build folder on commit cf2e61d, runs E15, T30, EK6 and
+TK7. Its flow is that of commit bfa03c1, and its final DEFs of all four
+builds equal those of E14, T29, EK5 and TK6 byte for byte (``cmp``); the
+GDS files differ only inside their BGNLIB and BGNSTR records, which
+hold the time stamps (every differing byte of ``cmp -l`` lies in one). The flow took 4 minutes to
+the engine's GDS and 8 more to the top's, beside the engine's sign-off::
+
+   SIGNOFF PASS puppi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (E15, 42 min)
+   SIGNOFF OPEN puppi_engine_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults   (EK6, 43 min)
+   SIGNOFF PASS puppi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                  (T30, 70 min)
+   SIGNOFF OPEN puppi_top_eco (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults   (TK7, 69 min)
+
+Every figure of the engine's and the top's reports equals that of E14
+and T29 (setup +30.281 and +15.076 ps at SS, hold +5.658 and +4.244 ps at
+FF, 270.3 and 1,658.8 mW in the workload). The engine's ECO is open on
+the two ``tool:`` rows with the same two lines as in EK5, and the top's
+ECO only on levels, which reads the engine's ECO run. Run once more with
+the frozen database as the start of its frozen check (a copy of the
+configuration, ``--only frozen``), the command at version 1.6d stopped
+again::
+
+   error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+After the four sign-offs the make stopped in the project's checks:
+``make checks`` ran the engine's and the top's scan shift side by side
+under ``-j2``, both wrote the shared cell models in ``build/scan``, and
+the engine's read a half-written Liberty (``Syntax error in liberty
+file``). Commit acf5ac0 makes the checks serial (``.NOTPARALLEL`` and
+``-j1`` in ``make signoff``), and the two steps that follow the
+sign-offs in ``make signoff`` were run again on the same build from that
+commit::
+
+   floorplan: PASS every check of engine / of top
+   SCAN PASS 8 chains, 2048 bits checked            (engine, routed netlist)
+   SCAN PASS 9 chains, 2304 bits checked            (top with the engines)
+   targets: PASS every target                       (SLVT 3.5%, 10.2%, 4.3% of the chip)
+   flat: PASS both modes at SS TT FF                (routed chip: setup SS +14.2 ps, hold FF +4.3 ps)
+   ir_sum: PASS VSS: engine 0.380% + top 1.676% = 2.056%, limit 3.0%
+   PASS reset_x: no control output unknown after reset
+   PASS eco changes of puppi_engine                 (0 of 81013 standard cells)
+   PASS eco changes of puppi_top                    (1 of 63294 standard cells)
+   flat: PASS both modes at SS TT FF                (ECO chip: setup SS +10.6 ps, hold FF +4.6 ps)
+   PASS flat references: every session of the ECO chip counts from the top's register mean
+
+The two steps took 646 s. With them, the release run gives every verdict
+and every check of ``make signoff`` on one build from an empty folder.

@@ -14,9 +14,17 @@ macros each (156 in all).
 
 The signed-off release is 1.1. Its figures come from runs E14 (engine)
 and T29 (top) and their kit-update ECO builds EK5 and TK6, each signed off
-alone on one build folder (`runs/signoff_3.rst`). Its flow is that of
-commit bfa03c1: you rebuild it by checking that commit out and running
-`make -j2 signoff`. Release 1.1 cuts the clock insertion at both levels
+alone on one build folder (`runs/signoff_3.rst`). Its release run is one
+`make -j2 signoff SIGNOFF_RELEASE=--release` from an empty build folder on
+commit cf2e61d (runs E15, T30, EK6 and TK7, whose DEFs equal those of
+E14, T29, EK5 and TK6 byte for byte): `SIGNOFF PASS` with `--release` at
+`puppi_engine` and `puppi_top`, and both ECO configurations open on
+nothing but their listed rows. That run stopped in the project's checks
+that follow the sign-offs, on a race between the two scan checks under
+`make -j2`; with the checks made serial (commit acf5ac0) they were run
+again on the same build and passed. The flow of both commits is that of
+commit bfa03c1, and you rebuild the release by checking out acf5ac0 or
+later and running `make -j2 signoff`. Release 1.1 cuts the clock insertion at both levels
 and widens the regionizer capture window to +37.9 ps of setup at SS and
 +17.2 ps of hold at FF at sign-off (section *Release 1.1*,
 `runs/top_capture_window_2.rst`).
@@ -24,12 +32,16 @@ and widens the regionizer capture window to +37.9 ps of setup at SS and
 Release 1.0 is commit 6ac61b2 (its documents end at d081653), with runs
 E11 to E13 and T25 to T27 and their ECO builds (`runs/signoff_1.rst`,
 `runs/signoff_2.rst`). You rebuild it by checking that commit out and
-running `make -j2 signoff`.
+running `make -j2 signoff THREADS=6`, as its release run did. At that
+commit `make -j2` runs two sign-offs side by side, and at the default of
+eight threads two engine sign-offs overran this machine's 48 GB in
+release 1.1.
 
 The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E14 with
-`--record` and with `--release`) and at `puppi_top` (T29 with
-`--record` and with `--release`), and every one of the project's own checks passes, flat
-timing of the frozen and the ECO chip included. The kit-update ECO is
+`--record` and with `--release`, E15 with `--release` in the release run)
+and at `puppi_top` (T29 with `--record` and with `--release`, T30 with
+`--release` in the release run), and every one of the project's own
+checks passes, flat timing of the frozen and the ECO chip included. The kit-update ECO is
 **not signed off**, because the sign-off command refuses it. The kit
 update leaves the engine unchanged, so the engine's ECO layout is the
 frozen layout byte for byte. The frozen check refuses that DEF as its own
@@ -39,12 +51,14 @@ and so gives the goal on the changed share no figure. These two items stay
 in `signoff/pending` as `tool:` rows, with `make eco-changes-engine`
 standing in: 0 of 81,013 standard cells changed, no banned cell, and no
 macro, pin or outline moved. Every other check of the engine's ECO build
-passes (EK5: 27 passed). The top's ECO build changes 1 of 63,294 cells
-(TK6) and passes every check but levels, which reads the engine's ECO run
-(29 passed). The sign-off command was tried again on both rows at
-version 1.6d on release 1.1 and stopped with the same two lines. `make ci`
-passed in a clean clone on commit bfa03c1 (2,615 s) and rebuilt the DEFs
-of E14 and T29 byte for byte.
+passes (EK5: 27 passed with `--record`, EK6: 28 passed). The top's ECO
+build changes 1 of 63,294 cells (TK6) and passes every check but levels,
+which reads the engine's ECO run (TK6: 29 passed with `--record`, TK7: 30
+passed). The sign-off command was tried again on both rows at version
+1.6d in the release run, and once more with the frozen database as the
+start, and stopped with the same two lines. `make ci` passed in a clean
+clone on commit 83cc990 (2,865 s) and rebuilt the DEFs of E14 and T29
+byte for byte.
 
 ## Targets and results of release 1.0
 
@@ -168,8 +182,9 @@ release 1.1*, DR-23 to DR-29 in the review table). Its build is runs E14
 and T28 of commit 6e87fe0 (`runs/clock_insertion_4.rst`), with the top's
 timing ECO of commit bfa03c1 on T28's routed database as T29
 (`runs/top_register_tree_1.rst`), and the kit-update ECO builds EK5 and
-TK6. Each configuration was signed off alone on that build
-(`runs/signoff_3.rst`).
+TK6. Each configuration was signed off alone on that build, and all four
+again in the release run from an empty build folder (E15, T30, EK6 and
+TK7, `runs/signoff_3.rst`).
 
 | figure | release 1.0 (E13, T27) | release 1.1 (E14, T29) | aim |
 |---|---|---|---|
@@ -201,10 +216,6 @@ distribution is rebuilt from chains of strong buffers
 every path under the 15 ps setup margin to SLVT (17 cells in T29).
 
 Open in release 1.1:
-- No `make -j2 signoff` from an empty build folder was made on release
-  1.1. The CI test command rebuilds the DEFs of E14 and T29 byte for byte
-  from an empty build folder, and each configuration was signed off alone
-  on a build of the same DEFs.
 - The top's register mean (393.5 ps) stays above the aim of about 350 ps.
   Leaf clusters of 40 took it to 384.3 ps late at SS in the final report
   (against 421.1 ps), but the capture flops' hold at FF then fell to
