@@ -57,8 +57,9 @@ which reads the engine's ECO run (TK6: 29 passed with `--record`, TK7: 30
 passed). The sign-off command was tried again on both rows at version
 1.6d in the release run, and once more with the frozen database as the
 start, and stopped with the same two lines. `make ci` passed in a clean
-clone on commit 83cc990 (2,865 s) and rebuilt the DEFs of E14 and T29
-byte for byte.
+clone on commit 83cc990 (2,865 s) and on commit acf5ac0 (3,267 s, beside
+the checks of the release run), and rebuilt the DEFs of E14 and T29 byte
+for byte both times.
 
 ## Targets and results of release 1.0
 
