@@ -28,6 +28,7 @@ Clock       Functional mode      Shift mode Clocks
 The two clocks are asynchronous to each other. Only the register port crosses
 between them. Both clocks must run while their resets are asserted and
 released, because both resets are released through synchronizers.
+``csr_clk`` may stop while ``csr_req`` and ``csr_ack`` are both low.
 
 Top-level ports
 ---------------
@@ -39,34 +40,34 @@ check them then.
 
 .. table:: Ports of ``puppi_top``
 
-   ============== === ===== ============================= ===== ========================================================
-   Name           Dir Width Clock                         Reset Meaning
-   ============== === ===== ============================= ===== ========================================================
-   ``clk``        in  1                                         Core clock.
-   ``rst_n``      in  1     asynchronous                        Core reset, active low. See Resets.
-   ``rgnK_valid`` in  1     ``clk``                             A word is offered on regionizer link K.
-   ``rgnK_last``  in  1     ``clk``                             The word is the trailer of an event.
-   ``rgnK_data``  in  64    ``clk``                             Header, candidate or trailer word.
-   ``rgnK_ready`` out 1     ``clk``                       0     Link K takes the offered word at this edge.
-   ``vtx_valid``  in  1     ``clk``                             A vertex word is offered.
-   ``vtx_data``   in  64    ``clk``                             Vertex word, one an event.
-   ``vtx_ready``  out 1     ``clk``                       0     The vertex link takes the offered word at this edge.
-   ``outK_valid`` out 1     ``clk``                       0     A word is offered on output link K.
-   ``outK_last``  out 1     ``clk``                       0     The word is the trailer of an event.
-   ``outK_data``  out 64    ``clk``                       none  Candidate or trailer word.
-   ``outK_ready`` in  1     ``clk``                             Your receiver takes the offered word at this edge.
-   ``csr_clk``    in  1                                         Register port clock.
-   ``csr_rst_n``  in  1     asynchronous                        Register port reset, active low. See Resets.
-   ``csr_req``    in  1     ``csr_clk``                         Access request, held until ``csr_ack`` is high.
-   ``csr_write``  in  1     ``csr_clk``                         1 for a write, 0 for a read.
-   ``csr_addr``   in  16    ``csr_clk``                         Register address, one 32-bit word an address.
-   ``csr_wdata``  in  32    ``csr_clk``                         Write data. Ignored on a read.
-   ``csr_ack``    out 1     ``csr_clk``                   0     Access done.
-   ``csr_rdata``  out 32    ``csr_clk``                   none  Read data, valid while ``csr_ack`` is high after a read.
-   ``scan_en``    in  1                                         0 in functional mode, 1 in shift mode.
-   ``scan_in``    in  9     ``clk``, bit 8 on ``csr_clk``       Scan chain inputs.
-   ``scan_out``   out 9     ``clk``, bit 8 on ``csr_clk`` none  Scan chain outputs. Not defined in functional mode.
-   ============== === ===== ============================= ===== ========================================================
+   ============== === ===== ============================= ================= ========================================================
+   Name           Dir Width Clock                         Reset             Meaning
+   ============== === ===== ============================= ================= ========================================================
+   ``clk``        in  1                                                     Core clock.
+   ``rst_n``      in  1     asynchronous                                    Core reset, active low. See Resets.
+   ``rgnK_valid`` in  1     ``clk``                                         A word is offered on regionizer link K.
+   ``rgnK_last``  in  1     ``clk``                                         The word is the trailer of an event.
+   ``rgnK_data``  in  64    ``clk``                                         Header, candidate or trailer word.
+   ``rgnK_ready`` out 1     ``clk``                       0                 Link K takes the offered word at this edge.
+   ``vtx_valid``  in  1     ``clk``                                         A vertex word is offered.
+   ``vtx_data``   in  64    ``clk``                                         Vertex word, one an event.
+   ``vtx_ready``  out 1     ``clk``                       0                 The vertex link takes the offered word at this edge.
+   ``outK_valid`` out 1     ``clk``                       0                 A word is offered on output link K.
+   ``outK_last``  out 1     ``clk``                       0, see Core reset The word is the trailer of an event.
+   ``outK_data``  out 64    ``clk``                       none              Candidate or trailer word.
+   ``outK_ready`` in  1     ``clk``                                         Your receiver takes the offered word at this edge.
+   ``csr_clk``    in  1                                                     Register port clock.
+   ``csr_rst_n``  in  1     asynchronous                                    Register port reset, active low. See Resets.
+   ``csr_req``    in  1     ``csr_clk``                                     Access request, held until ``csr_ack`` is high.
+   ``csr_write``  in  1     ``csr_clk``                                     1 for a write, 0 for a read.
+   ``csr_addr``   in  16    ``csr_clk``                                     Register address, one 32-bit word an address.
+   ``csr_wdata``  in  32    ``csr_clk``                                     Write data. Ignored on a read.
+   ``csr_ack``    out 1     ``csr_clk``                   0                 Access done.
+   ``csr_rdata``  out 32    ``csr_clk``                   none              Read data, valid while ``csr_ack`` is high after a read.
+   ``scan_en``    in  1                                                     0 in functional mode, 1 in shift mode.
+   ``scan_in``    in  9     ``clk``, bit 8 on ``csr_clk``                   Scan chain inputs.
+   ``scan_out``   out 9     ``clk``, bit 8 on ``csr_clk`` none              Scan chain outputs. Not defined in functional mode.
+   ============== === ===== ============================= ================= ========================================================
 
 Port timing
 ~~~~~~~~~~~
@@ -135,9 +136,8 @@ You must follow these rules at the inputs.
 * Event numbers need not be consecutive. Each event's number must be newer
   than the one before it on the same link, in the sense defined under Event
   alignment.
-* The first word of an event is a header with ``last`` low. The outcome of
-  an event that starts with ``last`` high is not defined, and only a core
-  reset restores the link after it.
+* The first word of an event is a header with ``last`` low. A trailer where
+  a header is due is dropped without a count.
 * ``phi`` lies from 0 to 1439. The other fields may take any value.
 * The block ignores bits 63:16 of a header and all of a trailer.
 
@@ -231,10 +231,12 @@ The register port is a four-phase handshake on the rising edges of
    next access.
 
 ``csr_ack`` rises only while ``csr_req`` is high and falls only after
-``csr_req`` has been sampled low. Without a reset in between, ``csr_ack``
-rises at most 8 cycles after the first edge at which ``csr_req`` is sampled
-high, and falls at most 8 cycles after the first edge at which ``csr_req`` is
-sampled low. All inputs are captured in ``csr_clk`` flops at the same edge, so
+``csr_req`` has been sampled low. ``csr_ack`` rises at most 8 cycles after
+the first edge at which ``csr_req`` is sampled high, and falls at most 8
+cycles after the first edge at which ``csr_req`` is sampled low. Across a
+reset, the bounds count from the first edge after the reset has ended (for
+``csr_rst_n``, after its two synchronizer edges) at which ``csr_req`` is
+sampled high. All inputs are captured in ``csr_clk`` flops at the same edge, so
 an address that settles late within its 8 ns budget is still used whole. When
 ``csr_ack`` of a write is sampled high, the new value is in use everywhere.
 
@@ -542,8 +544,11 @@ Core reset
 
 ``rgnK_ready``, ``vtx_ready`` and ``outK_valid`` are forced low as soon as
 ``rst_n`` falls, so no word moves at the first edge of the reset or at any
-edge while it lasts. They stay low for at least the first four edges at which ``rst_n``
-is sampled high. A word that you offer in that time simply waits.
+edge while it lasts. All three are low at the first four edges at which
+``rst_n`` is sampled high, and ``rgnK_ready`` and ``vtx_ready`` are high again
+at the fifth. A word that you offer in that time simply waits.
+``outK_last`` is 0 from the third edge at which ``rst_n`` is sampled low and,
+like ``outK_data``, has no meaning while ``outK_valid`` is low.
 
 A word that an output link was offering is withdrawn at the assertion, and the
 event that it belonged to ends without a trailer. The next word on that link
@@ -562,9 +567,7 @@ Register port reset
 While ``csr_rst_n`` is low, ``csr_ack`` is low and ``csr_req`` is not sampled.
 A request that you still hold high when the reset has been released is taken
 as a new access. An abandoned read returns nothing. An abandoned write takes
-effect in all six engines or in none, so repeat it after the reset. The first
-access after the reset may take longer while the ``clk`` domain finishes the
-abandoned one.
+effect in all six engines or in none, so repeat it after the reset.
 
 Engine reset
 ~~~~~~~~~~~~
@@ -632,8 +635,8 @@ testbench must accept both.
    * - A register access pending across a core reset
      - It completes after the core reset ends. A write may take effect
        before the reset, and be cleared by it, or after the reset values, so
-       repeat a write that must hold. A read may return a value from either
-       side of the reset. ``csr_ack`` keeps the four-phase order throughout.
+       repeat a write that must hold. A write ends with the same value in all
+       six engines. A read may return a value from either side of the reset. ``csr_ack`` keeps the four-phase order throughout.
    * - A register request during ``csr_rst_n``
      - Not taken. It is taken after the release only if you still hold
        ``csr_req`` high.

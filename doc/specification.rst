@@ -244,10 +244,16 @@ Output
   event of own charged words alone is sent within 300 cycles of the previous
   one. When full events alternate with empty ones under a backlog, each full
   event fills the store that the previous full event has just left, and its
-  neutral of entry e waits only for readout token e of that event. A full
-  event is then sent every 800 cycles or fewer (512 cycles of dispatch, 14 of
-  lane drain and 224 own words taken one a cycle, plus the pipelines). Halo
-  copies are never sent.
+  neutral of entry e waits until readout token e of that event has landed,
+  about 550 + 8e cycles after that event's fill ended. A full event is then
+  sent every 950 cycles or fewer, whatever the order of its words and the
+  split of own words and halo copies. By cycle 670 every token has landed, so
+  nothing holds the fill after it. The rest of the event goes in one word a
+  cycle at most, 128 neutrals and 128 charged candidates, because own words
+  and halo copies share the store's one port (256 cycles). About 16 cycles of
+  ingress, alignment and distribution bring the end of fill to cycle 942, and
+  the trailer follows the end of fill by the same timeline in both events.
+  Halo copies are never sent.
 
 Pair arithmetic
 ~~~~~~~~~~~~~~~
@@ -312,8 +318,8 @@ pairs per lane                              512       dropped, counted
 dispatch cycles per event                   600       dispatch stops, counted
 =========================================== ========= =============================
 
-The bench's full event has, in every sector, 128 charged candidates (own and
-halo) and 128 neutrals, 16 a lane, with every charged candidate having exactly
+The bench's full event has, in every sector, 128 charged candidates (own words
+and halo copies in any split) and 128 neutrals, 16 a lane, with every charged candidate having exactly
 four neighbours in every lane: 4,096 pairs an engine in 512 conflict-free
 cycles.
 
