@@ -337,9 +337,10 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed 
 .PHONY: check-targets flat-timing check-ir-sum check-floorplan-fault check-scan-fault check-targets-fault
 .PHONY: flat-timing-fault check-ir-sum-fault
 
-checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum reset-x
+checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum reset-x \
+  power-up
 check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault eco-changes-fault reset-x-fault \
-  flat-references-fault
+  flat-references-fault power-up-fault
 
 check-floorplan-engine:
 	$(call check_floorplan,engine,$(BUILD)/engine/$(CHECK_DEF).def)
@@ -409,6 +410,16 @@ flat-references-fault:
 	sed -i '0,/, [-0-9.]* ps from the mean/s//, 5.00 ps from the mean/' $(FAULTS)/flat_eco/func_SS.log
 	! cmp -s $(BUILD)/flat_eco/func_SS.log $(FAULTS)/flat_eco/func_SS.log
 	@$(call expect_failure,$(call flat_references,$(FAULTS)/flat_eco,$(BUILD)/flat_routed),$(FAULTS)/flat_references.log,FAIL func_SS clk reference 5.00 ps from the mean)
+
+# The power-up bench: a request left in the register port's flops, which
+# csr_req never made, with the resets in both orders
+.PHONY: power-up power-up-fault
+power-up:
+	BUILD_DIR=$(BUILD)/tb THREADS=$(THREADS) tests/run_bench.sh --power-up
+
+power-up-fault:
+	@mkdir -p $(FAULTS)
+	@$(call expect_failure,BUILD_DIR=$(BUILD)/tb THREADS=$(THREADS) tests/run_bench.sh --power-up --broken,$(FAULTS)/power_up.log,FAIL test=power_up.*DR2_MIN reads 0x00000bad)
 
 # Four-state run in which no control output may stay unknown after reset
 .PHONY: reset-x reset-x-fault
@@ -483,7 +494,7 @@ ci-early: ci-flow
 	signoff run signoff/puppi_top.toml --early $(BUILD)/top/placed.def --out $(SIGNOFF_CI)/top_early
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top
+	$(MAKE) check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top power-up power-up-fault
 
 # Every level and the ECO, each signed off, then the project's own checks
 # on the routed layouts, one at a time. Each top's run waits for its engine's run, which

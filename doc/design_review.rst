@@ -108,9 +108,13 @@ Runs of the testbench ``tb/puppi_tb.sv`` are named by their plusargs
        registered request is synchronized, and address and data cross as
        qualified data. ``csr_ack`` and ``csr_rdata`` come from ``csr_clk``
        flops, and no request is taken in reset.
-     - ``registers``: an address settling late in its budget; ``csr_reset``:
-       requests during ``csr_rst_n`` and resets in each cycle of the handshake;
-       sign-off crossings check
+     - ``registers``: an address settling late in its budget, and a core
+       reset at each ``clk`` cycle of the release of a write with another
+       command left on the bus; ``csr_reset``: requests during ``csr_rst_n``
+       and resets in each cycle of the handshake; ``core_reset``: a core
+       reset at each ``clk`` cycle of a read of an engine register; the
+       power-up bench (``make power-up``): a request left in the port's flops
+       with the resets in both orders; sign-off crossings check
    * - DR-10
      - With 128 charged candidates per engine including halo copies, the
        store dropped own-sector words in arrival order and they were missing

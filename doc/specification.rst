@@ -399,9 +399,22 @@ The register port is a four-phase handshake on ``csr_clk``. You raise
 ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` held, wait for
 ``csr_ack``, then lower ``csr_req``, and the block lowers ``csr_ack``. Read
 data is valid on ``csr_rdata`` while ``csr_ack`` is high. All register-port
-inputs are captured in ``csr_clk`` flops, the registered request crosses to
-``clk`` through a two-flop synchronizer, and address and data cross as
-qualified data. ``csr_ack`` and ``csr_rdata`` come from ``csr_clk`` flops.
+inputs are captured in ``csr_clk`` flops, and ``csr_ack`` and ``csr_rdata``
+come from ``csr_clk`` flops.
+
+Inside, a request level crosses to ``clk`` and a done level crosses back,
+each through a two-flop synchronizer. The request level is high only while
+a held request waits for its answer, and it falls when the port takes the
+answer, so a core that restarts after its own reset repeats only an
+unanswered access. The command is held from its request edge until a
+``csr_clk`` edge after the request level has fallen. After a core reset the
+core takes no request until it has seen three toggles of a ``csr_clk`` beat
+through a third synchronizer, so that the port has sampled ``csr_req`` again
+and no done from before the reset is left in the port's synchronizer. Read
+data is written only by an access begun after that, and the port takes it
+when the synchronized done is high. An access whose request falls before it
+ends, as in a register port reset, finishes in the engines but raises no
+done.
 
 ``rst_n`` resets the ``clk`` domain and ``csr_rst_n`` the ``csr_clk`` domain.
 Each is asserted asynchronously and released through a two-flop synchronizer

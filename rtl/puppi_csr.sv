@@ -48,6 +48,7 @@ module puppi_csr (
   logic        request_level;
   logic        ack_q;
   logic        done_sync;
+  logic        beat;
   logic        rdata_clk;
   logic [31:0] rdata_q;
 
@@ -56,7 +57,11 @@ module puppi_csr (
   logic        done_level;
   logic [2:0]  core_state;
   logic [3:0]  settle_count;
+  logic        beat_sync;
+  logic        beat_last;
+  logic [2:0]  beats_seen;
   logic        settled;
+  logic        abandoned;
   logic        core_clk_enable;
   logic        core_command_clk;
   logic        core_write;
@@ -73,10 +78,13 @@ module puppi_csr (
     end
   end
 
-  // Capture the command on the request edge and hold it while the request is high
+  // Capture the command on the request edge
+  // The command reloads only from the edge after request_level has been seen
+  // low, so it stays put for a whole csr_clk cycle after the level falls,
+  // while the clk domain may still see the level high.
   puppi_clock_gate u_command_gate (
     .clk         (csr_clk),
-    .enable      (!request_in),
+    .enable      (!request_in && !request_level),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -87,46 +95,56 @@ module puppi_csr (
     command_wdata <= csr_wdata;
   end
 
-  // Four-phase handshake; a new request waits until the core has dropped done
+  // Four-phase handshake
+  // request_level is high only while a held request waits for done, so a
+  // core that restarts after its own reset repeats only an access that has
+  // not been answered. A request dropped before csr_ack is withdrawn.
+  logic [1:0] port_next;
+
+  always_comb begin
+    port_next = port_state;
+    case (port_state)
+      PORT_IDLE: begin
+        if (request_in && !done_sync) port_next = PORT_REQUEST;
+      end
+      PORT_REQUEST: begin
+        if (!request_in) port_next = PORT_RELEASE;
+        else if (done_sync) port_next = PORT_ACK;
+      end
+      PORT_ACK: begin
+        if (!request_in) port_next = PORT_RELEASE;
+      end
+      default: begin
+        if (!done_sync) port_next = PORT_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n) begin
       port_state    <= PORT_IDLE;
       request_level <= 1'b0;
       ack_q         <= 1'b0;
     end else begin
-      case (port_state)
-        PORT_IDLE: begin
-          if (request_in && !done_sync) begin
-            request_level <= 1'b1;
-            port_state    <= PORT_REQUEST;
-          end
-        end
-        PORT_REQUEST: begin
-          if (done_sync) begin
-            ack_q      <= 1'b1;
-            port_state <= PORT_ACK;
-          end
-        end
-        PORT_ACK: begin
-          if (!request_in) begin
-            ack_q         <= 1'b0;
-            request_level <= 1'b0;
-            port_state    <= PORT_RELEASE;
-          end
-        end
-        default: begin
-          if (!done_sync) begin
-            port_state <= PORT_IDLE;
-          end
-        end
-      endcase
+      port_state    <= port_next;
+      request_level <= port_next == PORT_REQUEST;
+      ack_q         <= port_next == PORT_ACK;
+    end
+  end
+
+  // Toggle at every edge, so the clk domain can count port clock edges
+  always_ff @(posedge csr_clk) begin
+    if (!csr_rst_n) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= !beat;
     end
   end
 
   // Take the read data from the core once done is seen
   puppi_clock_gate u_rdata_gate (
     .clk         (csr_clk),
-    .enable      ((port_state == PORT_REQUEST && done_sync) || !csr_rst_n),
+    .enable      ((port_state == PORT_REQUEST && port_next == PORT_ACK) || !csr_rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
@@ -157,14 +175,33 @@ module puppi_csr (
     .sync_out (done_sync)
   );
 
-  // Hold off requests after a core reset until every engine has left its own reset
-  assign settled = settle_count == 4'hf;
+  puppi_sync u_beat_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (beat),
+    .sync_out (beat_sync)
+  );
+
+  // Hold off requests after a core reset
+  // The engines leave their own reset within 15 cycles. Three beats of the
+  // port clock (the first may come from the synchronizer's reset) mean two
+  // csr_clk edges since the reset, so a done from before the reset has left
+  // the port's synchronizer and the port has sampled csr_req again.
+  assign settled = settle_count == 4'hf && beats_seen[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= 4'd0;
-    end else if (!settled) begin
-      settle_count <= settle_count + 4'd1;
+      beat_last    <= 1'b0;
+      beats_seen   <= 3'd0;
+    end else begin
+      if (settle_count != 4'hf) begin
+        settle_count <= settle_count + 4'd1;
+      end
+      beat_last <= beat_sync;
+      if (beat_sync != beat_last) begin
+        beats_seen <= {beats_seen[1:0], 1'b1};
+      end
     end
   end
 
@@ -322,16 +359,24 @@ module puppi_csr (
   end
 
   // Core side of the access
+  // An access whose request falls before it ends (a register port reset)
+  // finishes in the engines but raises no done, so a later request never
+  // takes its answer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
       done_level <= 1'b0;
+      abandoned  <= 1'b0;
       cfg_valid  <= '0;
       acked      <= '0;
     end else begin
       cfg_valid <= '0;
+      if (core_state != CORE_IDLE && core_state != CORE_DONE && !request_sync) begin
+        abandoned <= 1'b1;
+      end
       case (core_state)
         CORE_IDLE: begin
+          abandoned <= 1'b0;
           if (core_clk_enable) begin
             core_state <= CORE_DECODE;
           end
@@ -344,6 +389,8 @@ module puppi_csr (
           if (access_engine) begin
             cfg_valid  <= access_mask;
             core_state <= CORE_WAIT;
+          end else if (abandoned || !request_sync) begin
+            core_state <= CORE_IDLE;
           end else begin
             done_level <= 1'b1;
             core_state <= CORE_DONE;
@@ -351,7 +398,9 @@ module puppi_csr (
         end
         CORE_WAIT: begin
           acked <= acked_next;
-          if (engines_done) begin
+          if (engines_done && (abandoned || !request_sync)) begin
+            core_state <= CORE_IDLE;
+          end else if (engines_done) begin
             done_level <= 1'b1;
             core_state <= CORE_DONE;
           end

@@ -38,13 +38,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # Register port handshake between csr_clk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.request_level", "u_csr.done_level"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+from = ["u_csr.request_level", "u_csr.done_level", "u_csr.beat"]
+reason = "four-phase request and done levels, and a toggle at each csr_clk edge that the core counts after its own reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.command_write", "u_csr.command_addr", "u_csr.command_wdata", "u_csr.core_rdata"]
-reason = "command and read data are held stable while the synchronized request or done level enables their capture"
+reason = "the command is held from its request edge until a csr_clk edge after the request level has fallen, and the core takes it only while the synchronized request is high, three beats of csr_clk after its own reset; the read data is written only in an access begun after those beats and holds from the rise of done until the core sees the request fall, and the port takes it only when the synchronized done is high"
 
 # Resets
 [[crossing]]

@@ -270,17 +270,73 @@ module puppi_tb;
       power_on_edge = 1'b0;
     end
 
-  // Register port handshake
+  // Register port handshake. A port state set from the bench is judged only
+  // once the register port reset has acted on it.
+  bit port_unsettled = 1'b0;
+
+  always @(negedge csr_rst_n) port_unsettled = 1'b0;
+
   always @(posedge csr_clk)
     if (!csr_rst_n)
       assert (!csr_ack) else fail_now("csr_ack high in register port reset");
 
-  assert property (@(posedge csr_clk) disable iff (!csr_rst_n) $rose(csr_ack) |-> csr_req)
+  assert property (@(posedge csr_clk) disable iff (!csr_rst_n || port_unsettled) $rose(csr_ack) |-> csr_req)
     else fail_now("csr_ack rose without a request");
-  assert property (@(posedge csr_clk) disable iff (!csr_rst_n) csr_ack && csr_req |=> csr_ack)
+  assert property (@(posedge csr_clk) disable iff (!csr_rst_n || port_unsettled) csr_ack && csr_req |=> csr_ack)
     else fail_now("csr_ack fell while csr_req was high");
-  assert property (@(posedge csr_clk) disable iff (!csr_rst_n) csr_ack && $past(csr_ack) |-> $stable(csr_rdata))
+  assert property (@(posedge csr_clk) disable iff (!csr_rst_n || port_unsettled) csr_ack && $past(csr_ack) |-> $stable(csr_rdata))
     else fail_now("csr_rdata changed while csr_ack was high");
+
+  // Acknowledge bound in csr_clk edges. The count starts at the request edge,
+  // or at the first edge after a reset that ends before the acknowledge: the
+  // edge after rst_n rises, or the third after csr_rst_n rises, since the
+  // port's synchronizer holds it in reset for two more edges.
+  bit      bound_check = 1'b0;
+  longint  csr_cycle = 0;
+  longint  resume_edge = 0;
+  longint  request_edge = -1;
+  bit      request_acked = 1'b0;
+  bit      request_crossed = 1'b0;
+  int      worst_resume = 0;
+  realtime request_time;
+  realtime ack_time;
+
+  always @(posedge rst_n)
+    if (csr_cycle + 1 > resume_edge) resume_edge = csr_cycle + 1;
+
+  always @(posedge csr_rst_n)
+    resume_edge = csr_cycle + 3;
+
+  always @(negedge rst_n or negedge csr_rst_n)
+    if (request_edge >= 0 && !request_acked) request_crossed = 1'b1;
+
+  always @(posedge csr_clk) begin
+    csr_cycle = csr_cycle + 1;
+    if (!csr_rst_n || port_unsettled) begin
+      request_edge = -1;
+      request_acked = 1'b0;
+    end else if (request_edge < 0) begin
+      if (csr_req && !csr_ack) begin
+        request_edge = csr_cycle;
+        request_time = $realtime;
+        request_crossed = 1'b0;
+      end
+    end else if (!request_acked) begin
+      if (csr_ack) begin
+        longint first;
+        first = request_edge;
+        if (request_crossed && resume_edge > first && resume_edge <= csr_cycle) first = resume_edge;
+        request_acked = 1'b1;
+        ack_time = $realtime;
+        if (request_crossed && csr_cycle - first > worst_resume) worst_resume = int'(csr_cycle - first);
+        if (bound_check && csr_cycle - first > 8)
+          fail_now($sformatf("csr_ack came %0d csr_clk cycles after edge %0d, the bound is 8", csr_cycle - first, first));
+      end
+    end else if (!csr_ack && !csr_req) begin
+      request_edge = -1;
+      request_acked = 1'b0;
+    end
+  end
 
   // Stimulus
   task automatic queue_word(int link, logic last, logic [63:0] data, longint release_cycle = 0);
@@ -1086,6 +1142,7 @@ module puppi_tb;
       end
     access_after_reset(0, 1'b1);
     $display("  resets at each cycle of a register transfer done");
+    register_crossing("read");
   endtask
 
   // Test: register port reset alone, and requests made during it
@@ -1152,6 +1209,217 @@ module puppi_tb;
     end
     access_after_reset(32'h1234_5678);
     $display("  register port reset at each cycle of a write done");
+  endtask
+
+  // Core reset of minimum length, the given number of clk cycles from now
+  task automatic core_reset_after(int cycles);
+    repeat (cycles) @(posedge clk);
+    core_reset(16, 0.13);
+  endtask
+
+  // Read with a core reset that starts the given number of clk cycles after the request edge
+  task automatic read_across_reset(logic [15:0] addr, int offset, output logic [31:0] value);
+    bit completed;
+    fork
+      csr_transfer(1'b0, addr, 32'd0, value, completed);
+      begin
+        @(posedge csr_req);
+        @(posedge csr_clk);
+        core_reset_after(offset);
+      end
+    join
+  endtask
+
+  // Write, leave another write on the bus as csr_req falls, and start a core
+  // reset the given number of clk cycles after csr_ack rises
+  task automatic write_then_leave(logic [15:0] addr, logic [31:0] data, logic [15:0] idle_addr,
+                                  logic [31:0] idle_data, int offset);
+    fork
+      begin
+        logic [31:0] unused;
+        bit completed;
+        csr_transfer(1'b1, addr, data, unused, completed);
+      end
+      begin
+        @(negedge csr_req);
+        csr_write = 1'b1;
+        csr_addr = idle_addr;
+        csr_wdata = idle_data;
+      end
+      begin
+        @(posedge csr_ack);
+        core_reset_after(offset);
+      end
+    join
+  endtask
+
+  // Set the port flops to a write request that csr_req never made, through
+  // the power-up bench (tb/puppi_power_tb.sv), which alone reaches inside
+  // the design. Call between csr_clk edges: the flops keep the values until
+  // their next edge.
+  bit plant_port = 1'b0;
+  bit plant_sampled = 1'b0;
+  bit planted = 1'b0;
+
+  task automatic plant_request(bit sampled);
+    port_unsettled = 1'b1;
+    planted = 1'b0;
+    plant_sampled = sampled;
+    plant_port = 1'b1;
+    #1.5;
+    plant_port = 1'b0;
+    if (!planted) fail("no port state was set: the power_up test runs only in the power-up bench");
+  endtask
+
+  // Core resets in the request ("read") or the release ("release") of
+  // register accesses
+  task automatic register_crossing(string part);
+    puppi_config defaults;
+    logic [15:0] sweep_addr[2] = '{ADDR_VERTEX_PRIO, ADDR_WEIGHT + 64 * 2 + 17};
+    logic [31:0] sweep_value[2] = '{32'h0000_00C3, 32'h0000_00B5};
+    logic [31:0] held[2];
+    logic [15:0] idle_addr;
+    logic [31:0] idle_data;
+    logic [31:0] value;
+    bit completed;
+    int read_step;
+    int release_step;
+    int read_cycles;
+    int release_cycles;
+    int reads;
+    int releases;
+    realtime ack_rise;
+    realtime request_fall;
+
+    defaults = new();
+    idle_addr = ADDR_ETA_EDGE + 2;
+    idle_data = 32'h7EBD_7722;
+    // +crossing=all runs both parts in one run
+    void'($value$plusargs("crossing=%s", part));
+    if (!$value$plusargs("read_step=%d", read_step)) read_step = 1;
+    if (!$value$plusargs("release_step=%d", release_step)) release_step = 1;
+    bound_check = 1'b1;
+
+    // Time a plain write and read of VERTEX_PRIO for the sweep windows
+    fork
+      csr_transfer(1'b1, ADDR_VERTEX_PRIO, sweep_value[0], value, completed);
+      begin
+        @(posedge csr_ack);
+        ack_rise = $realtime;
+        @(negedge csr_req);
+        request_fall = $realtime;
+      end
+    join
+    csr_read_register(ADDR_VERTEX_PRIO, value);
+    if (value !== sweep_value[0]) fail($sformatf("VERTEX_PRIO reads 0x%08h, expected 0x%08h", value, sweep_value[0]));
+    read_cycles = int'($ceil((ack_time - request_time) / period_ns));
+    release_cycles = int'($ceil((request_fall + 40.0 - ack_rise) / period_ns));
+    held[0] = sweep_value[0];
+    held[1] = defaults.read(sweep_addr[1]);
+    $display("  a read takes %0d clk cycles from its request edge to csr_ack; a release takes %0d from csr_ack to two csr_clk cycles after csr_req falls",
+             read_cycles, release_cycles);
+
+    // Each step releases a write with an unrequested write of ETA_EDGE2 on the
+    // bus and a core reset in the release, then reads the written register
+    // with a core reset in the read. The register alternates between
+    // VERTEX_PRIO and a weight. Steps of 1 reach every clk cycle; larger
+    // ones (+read_step=3 +release_step=2) give a shorter run.
+    reads = (part == "all" || part == "read") ? (read_cycles + read_step - 1) / read_step : 0;
+    releases = (part == "all" || part == "release") ? (release_cycles + release_step - 1) / release_step : 0;
+    for (int i = 0; i < reads || i < releases; i++) begin
+      int r;
+      logic [31:0] reset_value;
+      r = i % 2;
+      reset_value = defaults.read(sweep_addr[r]);
+
+      // Release a write with a core reset
+      if (i < releases) begin
+        write_then_leave(sweep_addr[r], sweep_value[r], idle_addr, idle_data, i * release_step);
+        held[r] = sweep_value[r];
+        held[1 - r] = defaults.read(sweep_addr[1 - r]);
+        csr_read_register(idle_addr, value);
+        if (value !== defaults.read(idle_addr))
+          fail($sformatf("ETA_EDGE2 reads 0x%08h after a core reset %0d clk cycles after csr_ack of a write, with an unrequested write of 0x%08h on the bus; expected 0x%08h",
+                         value, i * release_step, idle_data, defaults.read(idle_addr)));
+      end
+
+      // Read the register back
+      if (i < reads) begin
+        read_across_reset(sweep_addr[r], i * read_step, value);
+        if (value !== held[r] && value !== reset_value)
+          fail($sformatf("0x%04h reads 0x%08h with a core reset %0d clk cycles after the request edge, expected 0x%08h or 0x%08h",
+                         sweep_addr[r], value, i * read_step, held[r], reset_value));
+      end else begin
+        csr_read_register(sweep_addr[r], value);
+        if (value !== held[r] && value !== reset_value)
+          fail($sformatf("0x%04h reads 0x%08h after a core reset in the release of its write, expected 0x%08h or 0x%08h",
+                         sweep_addr[r], value, held[r], reset_value));
+      end
+      held[0] = defaults.read(sweep_addr[0]);
+      held[1] = defaults.read(sweep_addr[1]);
+    end
+    if (reads > 0)
+      $display("  %0d reads, each with a core reset, every %0d clk cycles from the request edge to csr_ack", reads, read_step);
+    if (releases > 0)
+      $display("  %0d write releases, each with a core reset, every %0d clk cycles from csr_ack", releases, release_step);
+
+    $display("  csr_ack after a reset: at most %0d csr_clk cycles from the first edge after the reset (bound 8)",
+             worst_resume);
+  endtask
+
+  // Test: a request left in the port flops at power-up, which csr_req never
+  // made, with the resets in sequence. Runs in the power-up bench only.
+  task automatic test_power_up();
+    puppi_config defaults;
+    logic [31:0] value;
+    string first_reset;
+    defaults = new();
+    bound_check = 1'b1;
+    // A request in the port flops that csr_req never made, as power-up or a
+    // scan shift may leave it: core reset first, then the register port reset
+    // 40 ns later, and the other order
+    for (int order = 0; order < 2; order++)
+      for (int sampled = 1; sampled >= 0; sampled--) begin
+        @(negedge csr_clk);
+        if (order == 0) begin
+          first_reset = "core";
+          rst_n = 1'b0;
+          plant_request(sampled);
+          repeat (16) @(posedge clk);
+          #0.13;
+          rst_n = 1'b1;
+          #40.0;
+          csr_rst_n = 1'b0;
+          repeat (4) @(posedge csr_clk);
+          #1.3;
+          csr_rst_n = 1'b1;
+        end else begin
+          first_reset = "register port";
+          plant_request(sampled);
+          #4.0;
+          csr_rst_n = 1'b0;
+          repeat (4) @(posedge csr_clk);
+          #1.3;
+          csr_rst_n = 1'b1;
+          #40.0;
+          rst_n = 1'b0;
+          repeat (16) @(posedge clk);
+          #0.13;
+          rst_n = 1'b1;
+        end
+        csr_read_register(ADDR_DR2_MIN, value);
+        if (value !== defaults.read(ADDR_DR2_MIN))
+          fail($sformatf("DR2_MIN reads 0x%08h after a request left in the port flops and both resets (%s first), expected 0x%08h",
+                         value, first_reset, defaults.read(ADDR_DR2_MIN)));
+        csr_read_register(ADDR_VERTEX_PRIO, value);
+        if (value !== defaults.read(ADDR_VERTEX_PRIO))
+          fail($sformatf("VERTEX_PRIO reads 0x%08h after both resets, expected 0x%08h", value, defaults.read(ADDR_VERTEX_PRIO)));
+        $display("  request left in the port flops (csr_req sampled %0d), %s reset first: no write reached DR2_MIN",
+                 sampled, first_reset);
+      end
+
+    $display("  csr_ack after a reset: at most %0d csr_clk cycles from the first edge after the reset (bound 8)",
+             worst_resume);
   endtask
 
   // Test: register map, late address, accesses during traffic, weight change between events
@@ -1228,6 +1496,9 @@ module puppi_tb;
     settle("event after a weight change");
     csr_check(ADDR_WEIGHT + 32);
     check_counters(6'b100001, 1 << EVENTS);
+
+    // Core resets in the release of writes, with another command on the bus
+    register_crossing("release");
   endtask
 
   // Test: no control output unknown after reset (four-state simulators)
@@ -1293,6 +1564,7 @@ module puppi_tb;
       "core_reset":   test_core_reset();
       "csr_reset":    test_csr_reset();
       "registers":    test_registers();
+      "power_up":     test_power_up();
       "reset_x":      test_reset_x();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase

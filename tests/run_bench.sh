@@ -69,8 +69,10 @@ broken_copy() {
   fi
 }
 
-# Options: print the entries, print the sources, or run on a broken copy
+# Options: print the entries, print the sources, run on a broken copy, or
+# run the power-up bench
 rtl_dir=$rtl_source
+top=puppi_tb
 case "${1:-}" in
   --list)
     printf '%s\n' "${runs[@]}"
@@ -88,6 +90,33 @@ case "${1:-}" in
     broken_copy "$rtl_dir"
     echo "running against a broken copy of the RTL in $rtl_dir"
     ;;
+  --power-up)
+    # A request left in the register port's flops at power-up. The bench
+    # reaches inside the design, so it is no sign-off entry. --broken runs
+    # it on a copy of the RTL whose port keeps a request that csr_req has
+    # dropped and whose core ignores the port clock's beats after its own
+    # reset, where it must fail.
+    shift
+    top=puppi_power_tb
+    runs=("+test=power_up +seed=12")
+    build="$build/power_up"
+    if [ "${1:-}" = "--broken" ]; then
+      shift
+      rtl_dir="$build/broken_rtl"
+      build="$build/broken"
+      mkdir -p "$build"
+      rm -rf "$rtl_dir"
+      cp -r "$rtl_source" "$rtl_dir"
+      sed -i -e "s/settle_count == 4'hf \&\& beats_seen\[2\]/settle_count == 4'hf/" \
+        -e "/if (!request_in) port_next = PORT_RELEASE;/{N;s/if (!request_in) port_next = PORT_RELEASE;\n *else //}" \
+        "$rtl_dir/puppi_csr.sv"
+      if [ "$(diff "$rtl_source/puppi_csr.sv" "$rtl_dir/puppi_csr.sv" | grep -c '^>')" -ne 2 ]; then
+        echo "the deliberate faults no longer apply to rtl/puppi_csr.sv"
+        exit 2
+      fi
+      echo "running against a copy of the RTL with a port that keeps a dropped request and a core that ignores the beats, in $rtl_dir"
+    fi
+    ;;
 esac
 
 # Pick runs by test name (tests/run_bench.sh lanes slots)
@@ -104,8 +133,11 @@ fi
 # Build
 mkdir -p "$build"
 source_list "$rtl_dir" > "$build/files.f"
+if [ "$top" = puppi_power_tb ]; then
+  echo tb/puppi_power_tb.sv >> "$build/files.f"
+fi
 echo "building the bench in $build"
-if ! verilator --binary --timing -j "$threads" --top-module puppi_tb -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j "$threads" --top-module "$top" -Wno-fatal -Wno-lint -Wno-style \
      --timescale 1ns/1ps -Mdir "$build/obj" -f "$build/files.f" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "build failed, see $build/build.log"
@@ -121,7 +153,7 @@ for run in "${runs[@]}"; do
   log="$build/$(echo "$name" | tr '=,' '_-').log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/Vpuppi_tb" $run +period_ns=0.6944 > "$log" 2>&1 || true
+  "$build/obj/V$top" $run +period_ns=0.6944 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   if grep -q "^BENCH PASS" <<< "$last" && ! grep -qE "BENCH FAIL|%Error|Assertion failed" "$log"; then
