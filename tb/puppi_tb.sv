@@ -548,6 +548,7 @@ module puppi_tb;
     longint start;
     longint worst;
     longint times[$];
+    longint intervals[$];
     count = 8;
     first = urange(100, 60000);
     ready_mode = 0;
@@ -574,8 +575,15 @@ module puppi_tb;
                output_done[number], output_done[number] - input_done[number]);
     end
 
-    // Steady state leaves out the first two events
-    $display("FIGURE cycles_per_event %0d", (times[count - 1] - times[2] + (count - 3) / 2) / (count - 3));
+    // Steady state leaves out the first two events. The figure is the median
+    // of the intervals between last outputs, so that one event whose input
+    // is held for a few cycles does not count as a slower rate; the mean is
+    // printed beside it.
+    for (int i = 3; i < count; i++) intervals.push_back(times[i] - times[i - 1]);
+    intervals.sort();
+    $display("  intervals between last outputs: %p, mean %0.1f", intervals,
+             real'(times[count - 1] - times[2]) / (count - 3));
+    $display("FIGURE cycles_per_event %0d", intervals[intervals.size() / 2]);
     $display("FIGURE latency_cycles %0d", worst);
     check_counters(6'b111111, 1 << EVENTS);
     check_counters(6'b000001, (1 << PAIR_DROP) | (1 << DISPATCH_CAP));
