@@ -486,7 +486,7 @@ ci: ci-function ci-flow ci-early ci-checks equivalence-engine equivalence-top
 	@echo "ci: all steps passed"
 
 ci-function:
-	signoff run signoff/puppi_engine.toml --only lock,design,bench --out $(SIGNOFF_CI)/engine_function
+	signoff run signoff/puppi_engine.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/engine_function
 	signoff run signoff/puppi_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/top_function
 
 ci-early: ci-flow

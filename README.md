@@ -245,7 +245,7 @@ where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks, coverage and mutants, the flow through routing and the timing ECO at both levels, early sign-off, floorplan and scan checks, equivalence |
+| `make ci` | the test command: at both levels the function checks with coverage and mutants (`signoff run --only lock,design,bench,coverage,mutants`), the flow through routing and the timing ECO, early sign-off, floorplan and scan checks, and equivalence |
 | `make engine`, `make top` | a level from synthesis to the routed layout and hand-off views (`make gds-engine`, `make gds-top` for the GDS) |
 | `make kit`, `make eco` | the updated kit copy and the kit-update ECO of both frozen levels, with views and GDS |
 | `make -j2 signoff` | every level and the ECO, `signoff run` on all four configurations one at a time while the flow builds beside them (`SIGNOFF_FLAGS=--record` to record, `SIGNOFF_RELEASE=--release` for the release bars at both frozen levels), then the project's own checks and flat timing of the ECO chip (`make flat-timing-eco`) |
