@@ -1383,6 +1383,9 @@ module puppi_tb;
     string first_reset;
     defaults = new();
     bound_check = 1'b1;
+    // The port's reset synchronizer releases at the second csr_clk edge
+    // after csr_rst_n rises
+    repeat (3) @(posedge csr_clk);
     // A request in the port flops that csr_req never made, as power-up or a
     // scan shift may leave it: core reset first, then the register port reset
     // 40 ns later, and the other order
