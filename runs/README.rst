@@ -32,6 +32,12 @@ the ECO of E14 in that build is EK5 byte for byte.
 E15, T30, EK6 and TK7 are the release run of release 1.1, one ``make -j2
 signoff SIGNOFF_RELEASE=--release`` from an empty build folder on commit
 cf2e61d. Their DEFs equal those of E14, T29, EK5 and TK6 byte for byte.
+E16, T31, EK7 and TK8 are release 1.2, built by ``make engine top`` and
+``make eco`` from an empty build folder with the RTL and flow of commit
+d59c602, whose register port is mended (``register_port_1.rst``). E16 is the engine of
+E14 rebuilt unchanged, with the same slack, areas and wire length; T31
+is the top rebuilt from synthesis. EK7 and TK8 change no cell, and their
+DEFs equal those of E16 and T31 byte for byte.
 From E9 and T19 on, routed runs are timed on OpenROAD's extraction. Runs
 T8 to T11 start from one and the same placement. The global route
 overflow of T8 to T22 was not read off.
@@ -98,6 +104,10 @@ overflow of T8 to T22 was not read off.
    T30   top    routing    +12.6    0        +4.3      n/a      0     152,622 (86%)   release run of release 1.1
    EK6   engine kit ECO    +26.2    0        +5.8      n/a      0     16,893 (73%)    release run of release 1.1
    TK7   top    kit ECO    +10.6    0        +4.5      n/a      0     152,622 (86%)   release run of release 1.1
+   E16   engine routing    +30.0    0        +5.7      n/a      0     16,893 (73%)    release 1.2, E14 rebuilt
+   T31   top    routing    +12.1    0        +4.6      n/a      0     152,537 (86%)   register port mended
+   EK7   engine kit ECO    +26.2    0        +5.8      n/a      0     16,893 (73%)    kit update of E16, no change
+   TK8   top    kit ECO    +5.4     0        +4.9      n/a      0     152,537 (86%)   kit update of T31, no change
    ===== ====== ========== ======== ======== ========= ======== ===== =============== ================================
 
 The synthesis figure in parentheses is the estimate of synthesis, not a
@@ -162,6 +172,11 @@ Records
 - ``top_register_tree_2.rst``: leaf clusters of 64 with the register
   tree's delay cell kept (trials K and L, L routed through the timing ECO,
   flat timing and the kit-update ECO, not signed off).
+- ``register_port_1.rst``: the register port's handshake across a core
+  reset, its mend and tests, and the layout of release 1.2 (E16, T31,
+  EK7, TK8).
+- ``signoff_4.rst``: the sign-off of release 1.2 (E16, T31, EK7, TK8),
+  with excerpts of its reports.
 
 Pictures
 --------
@@ -169,4 +184,4 @@ Pictures
 ``puppi_engine.png`` shows the engine of run E12 as its floorplan: the
 placement density in grey, and the 24 register-file banks and the two
 ping-pong stores outlined and labelled by instance. ``puppi_top.png``
-shows the routed top of run T29 without the power grid. You rebuild them with ``make pictures``.
+shows the routed top of run T31 without the power grid. You rebuild them with ``make pictures``.
