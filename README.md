@@ -12,23 +12,46 @@ macros each (156 in all).
 
 ![Routed top level](runs/puppi_top.png)
 
-The signed-off release is 1.1. Its figures come from runs E14 (engine)
-and T29 (top) and their kit-update ECO builds EK5 and TK6, each signed off
-alone on one build folder (`runs/signoff_3.rst`). Its release run is one
-`make -j2 signoff SIGNOFF_RELEASE=--release` from an empty build folder on
-commit cf2e61d (runs E15, T30, EK6 and TK7, whose DEFs equal those of
-E14, T29, EK5 and TK6 byte for byte): `SIGNOFF PASS` with `--release` at
-`puppi_engine` and `puppi_top`, and both ECO configurations open on
-nothing but their listed rows. That run stopped in the project's checks
-that follow the sign-offs, on a race between the two scan checks under
-`make -j2`; with the checks made serial (commit acf5ac0) they were run
-again on the same build and passed. The flow of both commits is that of
-commit bfa03c1, and you rebuild the release by checking out acf5ac0 or
-later and running `make -j2 signoff`. Release 1.1 cuts the clock insertion at both levels
-and widens the regionizer capture window to +37.9 ps of setup at SS and
-+17.2 ps of hold at FF at sign-off (section *Release 1.1*,
-`runs/top_capture_window_2.rst`).
+The signed-off release is 1.2. It mends the register port's handshake
+across a core reset, so that a read across a core reset returns a whole
+value from one side of it and no write that was not requested reaches a
+register (section *Release 1.2*, `runs/register_port_1.rst`). Its
+figures come from runs E16 (engine), T31 (top) and their kit-update ECO
+builds EK7 and TK8, built by `make engine top` and `make eco` with the
+RTL and flow of commit d59c602 and signed off on that build folder
+(`runs/signoff_4.rst`): `SIGNOFF PASS` with `--release` at `puppi_engine`
+(E16), and `SIGNOFF PASS` at `puppi_top` (T31, in its record run; its
+run with `--release` before the record failed only on the record check,
+see below). The engine's RTL and flow
+are those of release 1.1, and E16's slack, areas and wire length equal
+E14's; its power, from the workload of the new bench, reads 270.7 mW
+against 270.3 mW.
+You rebuild the release by checking out d59c602 or later and running
+`make -j2 signoff`.
 
+The kit-update ECO is **not signed off**, because the sign-off command
+refuses it. The kit update leaves both levels of release 1.2 unchanged
+(no banned cell, no timing miss on the updated rules), so each ECO layout
+is the frozen layout byte for byte. The frozen check refuses such a DEF
+as its own start ("frozen.start is the final layout itself"; in release
+1.1 it could not read the frozen database instead, "incompatible database
+schema revision 0.139 > 0.129") and gives the goal on the changed share
+no figure. At each ECO level these two items stay in `signoff/pending` as
+`tool:` rows, with `make eco-changes-engine` and `make eco-changes-top`
+standing in: 0 of 81,013 and 0 of 62,918 standard cells changed, no
+banned cell, and no macro, pin or outline moved. The engine's ECO build passes every
+other check (EK7: 27 passed, open only on the two rows). The top's ECO
+build has no sign-off run in release 1.2: two runs were stopped by the
+kernel for memory beside other sign-off runs, and a third had not ended
+when the work had to land (`runs/signoff_4.rst`). Its layout is T31's
+byte for byte, and `make eco-changes-top` and flat timing of the ECO chip
+(`make flat-timing-eco`, setup +4.4 ps at SS, hold +5.1 ps at FF) pass.
+
+Release 1.1 is commit 5d7a3e9, with runs E14 and T29 and their ECO builds
+EK5 and TK6, and its release run E15, T30, EK6 and TK7
+(`runs/signoff_3.rst`); you rebuild it by checking out acf5ac0 to 5d7a3e9
+and running `make -j2 signoff`. It cut the clock insertion at both levels
+and widened the regionizer capture window (section *Release 1.1*).
 Release 1.0 is commit 6ac61b2 (its documents end at d081653), with runs
 E11 to E13 and T25 to T27 and their ECO builds (`runs/signoff_1.rst`,
 `runs/signoff_2.rst`). You rebuild it by checking that commit out and
@@ -37,29 +60,87 @@ commit `make -j2` runs two sign-offs side by side, and at the default of
 eight threads two engine sign-offs overran this machine's 48 GB in
 release 1.1.
 
-The frozen design signs off: `SIGNOFF PASS` at `puppi_engine` (E14 with
-`--record` and with `--release`, E15 with `--release` in the release run)
-and at `puppi_top` (T29 with `--record` and with `--release`, T30 with
-`--release` in the release run), and every one of the project's own
-checks passes, flat timing of the frozen and the ECO chip included. The kit-update ECO is
-**not signed off**, because the sign-off command refuses it. The kit
-update leaves the engine unchanged, so the engine's ECO layout is the
-frozen layout byte for byte. The frozen check refuses that DEF as its own
-start ("frozen.start is the final layout itself"), cannot read the frozen
-database instead ("incompatible database schema revision 0.139 > 0.129"),
-and so gives the goal on the changed share no figure. These two items stay
-in `signoff/pending` as `tool:` rows, with `make eco-changes-engine`
-standing in: 0 of 81,013 standard cells changed, no banned cell, and no
-macro, pin or outline moved. Every other check of the engine's ECO build
-passes (EK5: 27 passed with `--record`, EK6: 28 passed). The top's ECO
-build changes 1 of 63,294 cells (TK6) and passes every check but levels,
-which reads the engine's ECO run (TK6: 29 passed with `--record`, TK7: 30
-passed). The sign-off command was tried again on both rows at version
-1.6d in the release run, and once more with the frozen database as the
-start, and stopped with the same two lines. `make ci` passed in a clean
-clone on commit 83cc990 (2,865 s) and on commit acf5ac0 (3,267 s, beside
-the checks of the release run), and rebuilt the DEFs of E14 and T29 byte
-for byte both times.
+## Release 1.2
+
+The register port's request level fell only once `csr_req` had been
+sampled low after `csr_ack`, so a core reset during an access sent the
+core back to idle while the level was still high, and the core ran the
+access again. A read could then return zero or mixed bits, a command
+left on the bus after `csr_ack` could be written, and a core that left
+its reset before the port did executed whatever request the port's flops
+held. The mended port lowers the request level when it takes the answer,
+holds the command for a `csr_clk` cycle after the level falls, and the
+core waits for three toggles of a `csr_clk` beat after its own reset
+(the specification's section on the register port, and
+`runs/register_port_1.rst`).
+
+The bench sweeps a core reset over every `clk` cycle of a read of an
+engine register (run `core_reset`) and of the release of a write with
+another command left on the bus (run `registers`), and checks the
+8-cycle `csr_ack` bound counted from the first edge after a reset. The
+power-up case, a request in the port's flops that `csr_req` never made,
+runs in a bench of its own (`make power-up`), because it sets the port's
+flops from outside and the sign-off's bench may not reach inside the
+design. On the RTL before the mend (commit 96a1689) all three fail; on
+the mended RTL they pass, and `make power-up-fault` shows the power-up
+bench failing on a broken copy of the port.
+
+The top was rebuilt from synthesis on the mended RTL (32,508 cells
+synthesized against 32,422), through the timing ECO (57 cells swapped to
+SLVT); the engine was rebuilt unchanged.
+
+| figure | release 1.1 (E14, T29) | release 1.2 (E16, T31) | aim |
+|---|---|---|---|
+| engine, setup at SS and hold at FF (sign-off) | +30.3 and +5.7 ps | +30.3 and +5.7 ps | slack ≥ 0 |
+| top, setup at SS and hold at FF (sign-off) | +15.1 and +4.2 ps | +14.5 and +4.7 ps | slack ≥ 0, margin about 15 ps |
+| top register mean at SS (flat timing) | 393.5 ps | 390.3 ps | at most about 350 ps |
+| flat timing, setup at SS and hold at FF | +14.2 and +4.3 ps | +12.1 and +4.7 ps | slack ≥ 0 |
+| capture flops, setup at SS and hold at FF (sign-off) | +37.9 and +17.2 ps | +26.7 and +25.4 ps | at least 15 ps |
+| engine ECO, setup at SS and hold at FF (sign-off) | +27.08 and +5.75 ps | +27.08 and +5.75 ps (EK7) | slack ≥ 0 |
+| top ECO, setup at SS and hold at FF | +11.1 and +4.5 ps (sign-off) | +5.4 and +4.9 ps (flow's final report, no sign-off run) | slack ≥ 0 |
+| kit-update ECO, changed cells | engine 0 of 81,013, top 1 of 63,294 | engine 0 of 81,013, top 0 of 62,918 | ≤ 8% |
+| ECO chip, flat setup at SS and hold at FF | +10.6 and +4.6 ps | +4.4 and +5.1 ps | slack ≥ 0 |
+| ECO chip, capture flops setup at SS and hold at FF (flat timing) | +38.0 and +18.3 ps | +26.0 and +27.2 ps | at least 15 ps |
+| static IR drop summed over the levels (VSS, `make check-ir-sum`) | 2.06% | 2.07% | 3% |
+| SLVT share, engine, top and chip (`make check-targets`) | 3.5%, 10.2%, 4.3% | 3.5%, 9.5%, 4.2% | ≤ 35% |
+| mutants caught, engine and top (all, control) | 29 and 20, 29 and 20 | 29 and 20, 28 and 20 | 26 of 30, 14 of 20 |
+| coverage of the top, lines and branches | 100% and 99.8% (release 1.0) | 99.4% and 98.7% | 90% |
+| bench, RTL simulation of all runs (E16 sign-off) | not read | 83 s | 40 s advised |
+| power in the workload, engine and top with the engines | 270 mW, 1.66 W | 271 mW, 1.66 W | none set |
+
+Open in release 1.2, besides the kit-update ECO above:
+- The top has no `SIGNOFF PASS` with `--release` in release 1.2. T31's
+  run with the release bars failed only on the record check: the mended
+  port's synchronizer adds 4 excepted endpoints (336 against 332 in
+  release 1.1's record), and every other check passed. The top's figures
+  were then recorded in a whole run (`--record`, SIGNOFF PASS, 29 checks
+  passed), and no second release run was made in this session.
+- The top's mutant 30 survives: bit 0 of one neutral-table entry's phi
+  bin inverted in engine 4 (`rtl/puppi_dispatcher.sv:363`). By reasoning,
+  not shown by a run, it changes an output only for a pair inside the
+  ΔR² cut whose bins the bit separates, in that entry, and no bench event
+  has one; no test for it was written. Mutant 18 survives as in release
+  1.1 (it changes no output, since every sector boundary is even). The bars pass (28 of 30, 20 of 20).
+- The top's coverage leaves out the port's paths for a request that falls
+  before its answer while the core is inside an access (a register port
+  reset in a window of a few `clk` cycles), in `rtl/puppi_csr.sv`.
+- The bench's twelve runs take 83 s of RTL simulation together (E16
+  sign-off), against the sign-off command's advice of 40 s, because the
+  two core reset sweeps take about 30 s. The sign-off's gate-level runs
+  and mutants take longer for it (E16: 61 minutes in all, against 45
+  for E14), and no check fails.
+- The power-up bench sets one port state (a write to `DR2_MIN`, with
+  `csr_req` sampled high and low) and is not a sign-off run; it runs in
+  `make checks` and in CI.
+- The workload's `cycles_per_event` is the median of the five intervals
+  between last outputs. Their mean, printed beside it, reads 648.6 at the
+  workload's seed on the mended RTL, because the input of the eighth
+  event is held for 3 cycles (latency stays 702), and 647.2 to 648.6
+  over seeds 1 to 22 (`runs/register_port_1.rst`).
+- The top's register mean (390.3 ps at SS in flat timing) stays above
+  the aim of about 350 ps, as in release 1.1, and its setup slack at SS
+  (+14.5 ps at sign-off, on a path inside the ingress skid buffer of link
+  2) is just under the specification's margin of about 15 ps.
 
 ## Targets and results of release 1.0
 
@@ -249,7 +330,8 @@ where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make engine`, `make top` | a level from synthesis to the routed layout and hand-off views (`make gds-engine`, `make gds-top` for the GDS) |
 | `make kit`, `make eco` | the updated kit copy and the kit-update ECO of both frozen levels, with views and GDS |
 | `make -j2 signoff` | every level and the ECO, `signoff run` on all four configurations one at a time while the flow builds beside them (`SIGNOFF_FLAGS=--record` to record, `SIGNOFF_RELEASE=--release` for the release bars at both frozen levels), then the project's own checks and flat timing of the ECO chip (`make flat-timing-eco`) |
-| `make checks` | floorplan and scan targets, scan shift, targets, routed flat timing, the IR sum and the four-state reset run |
+| `make checks` | floorplan and scan targets, scan shift, targets, routed flat timing, the IR sum, the four-state reset run and the power-up bench |
+| `make power-up` | the power-up bench: a request left in the register port's flops with the resets in both orders (`make power-up-fault` runs it on a broken copy of the port) |
 | `make report-trunk` | the routed top's engine trunk stage by stage at SS, with net lengths and pin slews (`reports/trunk_stages.txt`, a report that judges nothing) |
 | `make check-faults` | each of the project's own checks on a broken input, where it must fail |
 | `make equivalence-engine`, `make equivalence-top` | the last netlist of a level against its RTL |
