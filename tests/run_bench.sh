@@ -70,7 +70,7 @@ broken_copy() {
 }
 
 # Options: print the entries, print the sources, run on a broken copy, or
-# run the power-up bench
+# run the power-up or neutral table bench
 rtl_dir=$rtl_source
 top=puppi_tb
 case "${1:-}" in
@@ -117,6 +117,32 @@ case "${1:-}" in
       echo "running against a copy of the RTL with a port that keeps a dropped request and a core that ignores the beats, in $rtl_dir"
     fi
     ;;
+  --neutral-table)
+    # Bin-edge neutrals in every slot, lane and entry of the dispatcher's
+    # neutral table. --broken inverts bit 0 of the phi bin that the
+    # neighbour test reads from slot 1, lane 1, entry 3 of engine 4 alone,
+    # where it must fail.
+    shift
+    top=puppi_table_tb
+    runs=("+test=neutral_table +seed=13")
+    build="$build/neutral_table"
+    if [ "${1:-}" = "--broken" ]; then
+      shift
+      rtl_dir="$build/broken_rtl"
+      build="$build/broken"
+      mkdir -p "$build"
+      rm -rf "$rtl_dir"
+      cp -r "$rtl_source" "$rtl_dir"
+      sed -i -e 's/bin_phi_near\[table_phi\[slot\]\[l\]\[e\]\]/bin_phi_near[table_phi[slot][l][e] ^ {1'"'"'b0, inverted_entry \&\& slot \&\& l == 1 \&\& e == 3}]/' \
+        -e 's/^  \/\/ Neighbour test against every valid neutral of the slot$/  logic inverted_entry;\n  string instance_path;\n  initial begin\n    instance_path = $sformatf("%m");\n    inverted_entry = instance_path.len() > 23 \&\& instance_path.substr(instance_path.len() - 23, instance_path.len() - 1) == ".u_engine4.u_dispatcher";\n  end\n\n&/' \
+        "$rtl_dir/puppi_dispatcher.sv"
+      if [ "$(diff "$rtl_source/puppi_dispatcher.sv" "$rtl_dir/puppi_dispatcher.sv" | grep -c '^>')" -ne 8 ]; then
+        echo "the deliberate fault no longer applies to rtl/puppi_dispatcher.sv"
+        exit 2
+      fi
+      echo "running against a copy of the RTL whose engine 4 reads slot 1, lane 1, entry 3 of the neutral table with bit 0 of the phi bin inverted, in $rtl_dir"
+    fi
+    ;;
 esac
 
 # Pick runs by test name (tests/run_bench.sh lanes slots)
@@ -133,9 +159,10 @@ fi
 # Build
 mkdir -p "$build"
 source_list "$rtl_dir" > "$build/files.f"
-if [ "$top" = puppi_power_tb ]; then
-  echo tb/puppi_power_tb.sv >> "$build/files.f"
-fi
+case "$top" in
+  puppi_power_tb) echo tb/puppi_power_tb.sv >> "$build/files.f" ;;
+  puppi_table_tb) echo tb/puppi_table_tb.sv >> "$build/files.f" ;;
+esac
 echo "building the bench in $build"
 if ! verilator --binary --timing -j "$threads" --top-module "$top" -Wno-fatal -Wno-lint -Wno-style \
      --timescale 1ns/1ps -Mdir "$build/obj" -f "$build/files.f" > "$build/build.log" 2>&1; then
