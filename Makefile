@@ -338,9 +338,9 @@ expect_failure = if $(1) > $(2) 2>&1; then cat $(2); echo "$@: the check passed 
 .PHONY: flat-timing-fault check-ir-sum-fault
 
 checks: check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top check-targets flat-timing-routed check-ir-sum reset-x \
-  power-up
+  power-up neutral-table
 check-faults: check-floorplan-fault check-scan-fault check-targets-fault flat-timing-fault check-ir-sum-fault eco-changes-fault reset-x-fault \
-  flat-references-fault power-up-fault
+  flat-references-fault power-up-fault neutral-table-fault
 
 check-floorplan-engine:
 	$(call check_floorplan,engine,$(BUILD)/engine/$(CHECK_DEF).def)
@@ -421,6 +421,16 @@ power-up-fault:
 	@mkdir -p $(FAULTS)
 	@$(call expect_failure,BUILD_DIR=$(BUILD)/tb THREADS=$(THREADS) tests/run_bench.sh --power-up --broken,$(FAULTS)/power_up.log,FAIL test=power_up.*DR2_MIN reads 0x00000bad)
 
+# Bin-edge neutrals in every slot, lane and entry of each engine's neutral
+# table, with a copy whose engine 4 inverts one stored phi bin bit as the fault
+.PHONY: neutral-table neutral-table-fault
+neutral-table:
+	BUILD_DIR=$(BUILD)/tb THREADS=$(THREADS) tests/run_bench.sh --neutral-table
+
+neutral-table-fault:
+	@mkdir -p $(FAULTS)
+	@$(call expect_failure,BUILD_DIR=$(BUILD)/tb THREADS=$(THREADS) tests/run_bench.sh --neutral-table --broken,$(FAULTS)/neutral_table.log,FAIL test=neutral_table.*out4 word [0-9]+.*slot 1. lane 1. entry 3)
+
 # Four-state run in which no control output may stay unknown after reset
 .PHONY: reset-x reset-x-fault
 reset-x:
@@ -494,7 +504,8 @@ ci-early: ci-flow
 	signoff run signoff/puppi_top.toml --early $(BUILD)/top/placed.def --out $(SIGNOFF_CI)/top_early
 
 ci-checks: ci-flow
-	$(MAKE) check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top power-up power-up-fault
+	$(MAKE) check-floorplan-engine check-floorplan-top check-scan-engine check-scan-top power-up power-up-fault \
+	  neutral-table neutral-table-fault
 
 # Every level and the ECO, each signed off, then the project's own checks
 # on the routed layouts, one at a time. Each top's run waits for its engine's run, which
