@@ -85,6 +85,22 @@ design. On the RTL before the mend (commit 96a1689) all three fail; on
 the mended RTL they pass, and `make power-up-fault` shows the power-up
 bench failing on a broken copy of the port.
 
+The neutral table bench (`make neutral-table`) puts a bin-edge neutral in
+every slot, lane and entry of each engine's neutral table, over four
+events. Its neutrals sit in clusters at the sector edges and at the η
+boundaries between an odd bin and the even bin above it. Each has two
+charged partners inside ΔR 0.4, one in its own bins and one across both
+boundaries (a halo copy from the neighbouring sector), so inverting any
+bit of a stored η or φ bin drops a pair from the neighbour test. The bench
+confirms with the reference model that every neutral's weighted pT moves
+when any one of those bits is inverted, programs a rising weight table,
+and compares every output word with the model. It catches the
+dispatcher's neutral-table mutant that the sign-off's draw leaves
+surviving: `make neutral-table-fault` inverts bit 0 of the φ bin read
+from slot 1, lane 1, entry 3 of engine 4 in a copy of the RTL, and the
+bench fails on that neutral's word on `out4`. Like the power-up bench, it
+is not a sign-off run, and it runs in `make checks` and in CI.
+
 The top was rebuilt from synthesis on the mended RTL (32,508 cells
 synthesized against 32,422), through the timing ECO (57 cells swapped to
 SLVT); the engine was rebuilt unchanged.
@@ -115,11 +131,12 @@ Open in release 1.2, besides the kit-update ECO above:
   release 1.1's record), and every other check passed. The top's figures
   were then recorded in a whole run (`--record`, SIGNOFF PASS, 29 checks
   passed), and no second release run was made in this session.
-- The top's mutant 30 survives: bit 0 of one neutral-table entry's phi
-  bin inverted in engine 4 (`rtl/puppi_dispatcher.sv:363`). By reasoning,
-  not shown by a run, it changes an output only for a pair inside the
-  ΔR² cut whose bins the bit separates, in that entry, and no bench event
-  has one; no test for it was written. Mutant 18 survives as in release
+- The top's mutant 30 survives the sign-off's bench: bit 0 of one
+  neutral-table entry's phi bin inverted in engine 4
+  (`rtl/puppi_dispatcher.sv:363`). It changes an output only for a pair
+  inside the ΔR² cut whose bins the bit separates, in that entry, and no
+  event of that bench has one. The neutral table bench catches the same
+  change (`make neutral-table-fault`). Mutant 18 survives as in release
   1.1 (it changes no output, since every sector boundary is even). The bars pass (28 of 30, 20 of 20).
 - The top's coverage leaves out the port's paths for a request that falls
   before its answer while the core is inside an access (a register port
@@ -330,8 +347,9 @@ where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `make engine`, `make top` | a level from synthesis to the routed layout and hand-off views (`make gds-engine`, `make gds-top` for the GDS) |
 | `make kit`, `make eco` | the updated kit copy and the kit-update ECO of both frozen levels, with views and GDS |
 | `make -j2 signoff` | every level and the ECO, `signoff run` on all four configurations one at a time while the flow builds beside them (`SIGNOFF_FLAGS=--record` to record, `SIGNOFF_RELEASE=--release` for the release bars at both frozen levels), then the project's own checks and flat timing of the ECO chip (`make flat-timing-eco`) |
-| `make checks` | floorplan and scan targets, scan shift, targets, routed flat timing, the IR sum, the four-state reset run and the power-up bench |
+| `make checks` | floorplan and scan targets, scan shift, targets, routed flat timing, the IR sum, the four-state reset run, the power-up bench and the neutral table bench |
 | `make power-up` | the power-up bench: a request left in the register port's flops with the resets in both orders (`make power-up-fault` runs it on a broken copy of the port) |
+| `make neutral-table` | the neutral table bench: bin-edge neutrals in every slot, lane and entry of each engine (`make neutral-table-fault` runs it on a copy with one stored φ bin bit inverted) |
 | `make report-trunk` | the routed top's engine trunk stage by stage at SS, with net lengths and pin slews (`reports/trunk_stages.txt`, a report that judges nothing) |
 | `make check-faults` | each of the project's own checks on a broken input, where it must fail |
 | `make equivalence-engine`, `make equivalence-top` | the last netlist of a level against its RTL |
