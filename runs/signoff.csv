@@ -44,17 +44,16 @@ puppi_top,timed_endpoints,64530
 puppi_top,wire_length_um,588149
 puppi_top_eco,bench_cycles_per_event,648
 puppi_top_eco,bench_latency_cycles,702
-puppi_top_eco,cell_area_um2,10135.8
-puppi_top_eco,changed_cells_pct,0.00157993
+puppi_top_eco,cell_area_um2,10050.6
 puppi_top_eco,core_area_um2,176726
 puppi_top_eco,die_area_um2,178549
-puppi_top_eco,excepted_endpoints,332
+puppi_top_eco,excepted_endpoints,336
 puppi_top_eco,exceptions,6
-puppi_top_eco,hold_slack_ns,0.00452
+puppi_top_eco,hold_slack_ns,0.005119
 puppi_top_eco,max_delays_ns,0.6944
 puppi_top_eco,period_ns,0.6944
-puppi_top_eco,power_mw,1660.98
-puppi_top_eco,setup_slack_ns,0.011123
-puppi_top_eco,synth_cells,32422
-puppi_top_eco,timed_endpoints,64498
-puppi_top_eco,wire_length_um,586910
+puppi_top_eco,power_mw,1664.26
+puppi_top_eco,setup_slack_ns,0.005345
+puppi_top_eco,synth_cells,32502
+puppi_top_eco,timed_endpoints,64530
+puppi_top_eco,wire_length_um,588149
