@@ -162,5 +162,7 @@ The sign-off of these runs, with excerpts of the reports, is in
 release bars fails only on the record of ``excepted_endpoints``, which
 the mend moves from 332 to 336 (the beat synchronizer and the endpoints
 that the crossing's exceptions cover), and its record run then passes
-every check; EK7 is open on the two ``tool:``
-rows only; TK8 has no sign-off run.
+every check, and a second ``--release`` run after the record passes
+every check (30 passed). EK7 is open on the two ``tool:`` rows only,
+and TK8 on its own two ``tool:`` rows and on levels, which reads EK7's
+open verdict.

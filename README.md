@@ -20,11 +20,10 @@ figures come from runs E16 (engine), T31 (top) and their kit-update ECO
 builds EK7 and TK8, built by `make engine top` and `make eco` with the
 RTL and flow of commit d59c602 and signed off on that build folder
 (`runs/signoff_4.rst`): `SIGNOFF PASS` with `--release` at `puppi_engine`
-(E16), and `SIGNOFF PASS` at `puppi_top` (T31, in its record run; its
-run with `--release` before the record failed only on the record check,
-see below). The engine's RTL and flow
-are those of release 1.1, and E16's slack, areas and wire length equal
-E14's; its power, from the workload of the new bench, reads 270.7 mW
+(E16) and at `puppi_top` (T31, 30 checks passed once its figures were
+recorded, since the mended port adds 4 excepted endpoints to release
+1.1's record). The engine's RTL and flow are those of release 1.1, and
+E16's slack, areas and wire length equal E14's. Its power, from the workload of the new bench, reads 270.7 mW
 against 270.3 mW.
 You rebuild the release by checking out d59c602 or later and running
 `make -j2 signoff`.
@@ -33,19 +32,19 @@ The kit-update ECO is **not signed off**, because the sign-off command
 refuses it. The kit update leaves both levels of release 1.2 unchanged
 (no banned cell, no timing miss on the updated rules), so each ECO layout
 is the frozen layout byte for byte. The frozen check refuses such a DEF
-as its own start ("frozen.start is the final layout itself"; in release
-1.1 it could not read the frozen database instead, "incompatible database
-schema revision 0.139 > 0.129") and gives the goal on the changed share
-no figure. At each ECO level these two items stay in `signoff/pending` as
+as its own start ("frozen.start is the final layout itself"), cannot
+read the engine's frozen database instead ("incompatible database schema
+revision 0.139 > 0.129"), and gives the goal on the changed share no
+figure. At each ECO level these two items stay in `signoff/pending` as
 `tool:` rows, with `make eco-changes-engine` and `make eco-changes-top`
 standing in: 0 of 81,013 and 0 of 62,918 standard cells changed, no
-banned cell, and no macro, pin or outline moved. The engine's ECO build passes every
-other check (EK7: 27 passed, open only on the two rows). The top's ECO
-build has no sign-off run in release 1.2: two runs were stopped by the
-kernel for memory beside other sign-off runs, and a third had not ended
-when the work had to land (`runs/signoff_4.rst`). Its layout is T31's
-byte for byte, and `make eco-changes-top` and flat timing of the ECO chip
-(`make flat-timing-eco`, setup +4.4 ps at SS, hold +5.1 ps at FF) pass.
+banned cell, and no macro, pin or outline moved. Every other check
+passes at both ECO levels: EK7 gives `SIGNOFF OPEN` with 27 checks
+passed, and TK8 gives `SIGNOFF OPEN` with 27 passed and levels open
+only because it reads EK7's open verdict. TK8's setup slack at SS is
++5.3 ps and its hold slack at FF +5.1 ps on the updated extraction, and
+flat timing of the ECO chip (`make flat-timing-eco`, setup +4.4 ps at SS,
+hold +5.1 ps at FF) passes.
 
 Release 1.1 is commit 5d7a3e9, with runs E14 and T29 and their ECO builds
 EK5 and TK6, and its release run E15, T30, EK6 and TK7
@@ -113,7 +112,7 @@ SLVT); the engine was rebuilt unchanged.
 | flat timing, setup at SS and hold at FF | +14.2 and +4.3 ps | +12.1 and +4.7 ps | slack ≥ 0 |
 | capture flops, setup at SS and hold at FF (sign-off) | +37.9 and +17.2 ps | +26.7 and +25.4 ps | at least 15 ps |
 | engine ECO, setup at SS and hold at FF (sign-off) | +27.08 and +5.75 ps | +27.08 and +5.75 ps (EK7) | slack ≥ 0 |
-| top ECO, setup at SS and hold at FF | +11.1 and +4.5 ps (sign-off) | +5.4 and +4.9 ps (flow's final report, no sign-off run) | slack ≥ 0 |
+| top ECO, setup at SS and hold at FF (sign-off) | +11.1 and +4.5 ps | +5.3 and +5.1 ps (TK8) | slack ≥ 0 |
 | kit-update ECO, changed cells | engine 0 of 81,013, top 1 of 63,294 | engine 0 of 81,013, top 0 of 62,918 | ≤ 8% |
 | ECO chip, flat setup at SS and hold at FF | +10.6 and +4.6 ps | +4.4 and +5.1 ps | slack ≥ 0 |
 | ECO chip, capture flops setup at SS and hold at FF (flat timing) | +38.0 and +18.3 ps | +26.0 and +27.2 ps | at least 15 ps |
@@ -125,12 +124,6 @@ SLVT); the engine was rebuilt unchanged.
 | power in the workload, engine and top with the engines | 270 mW, 1.66 W | 271 mW, 1.66 W | none set |
 
 Open in release 1.2, besides the kit-update ECO above:
-- The top has no `SIGNOFF PASS` with `--release` in release 1.2. T31's
-  run with the release bars failed only on the record check: the mended
-  port's synchronizer adds 4 excepted endpoints (336 against 332 in
-  release 1.1's record), and every other check passed. The top's figures
-  were then recorded in a whole run (`--record`, SIGNOFF PASS, 29 checks
-  passed), and no second release run was made in this session.
 - The top's mutant 30 survives the sign-off's bench: bit 0 of one
   neutral-table entry's phi bin inverted in engine 4
   (`rtl/puppi_dispatcher.sv:363`). It changes an output only for a pair
