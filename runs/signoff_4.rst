@@ -141,7 +141,7 @@ the top's record run, and one by hand at its DRC)::
    SIGNOFF OPEN puppi_top_eco (not signed off): 27 passed; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults, record
 
 The run wrote TK8's figures to ``signoff.csv`` in place of TK6's.
-Before it, both ``tool:`` rows were tried again with signoff 1.6d
+Before this run, both ``tool:`` rows were tried again with signoff 1.6d
 (``--only frozen,goals`` at each ECO level, and the engine's frozen
 check once with the frozen database as its start). Each stopped with
 the message its row gives ("frozen.start is the final layout itself",
